@@ -143,8 +143,9 @@ module vsc_row_walker (
   logic signed [43:0] product;
 
   vsc_setup_multiplier #(
-    .A_WIDTH (26),
-    .B_WIDTH (18)
+    .A_WIDTH      (26),
+    .B_WIDTH      (18),
+    .EARLY_LEVELS (3)
   ) u_multiplier (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -470,64 +471,76 @@ module vsc_row_walker (
   assign row_step      = phase == ROWS && step == 5'd3 && (!row_in_range || command_free);
   assign row_last      = row + 10'd1 == row_hi;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= IDLE;
-      step  <= '0;
-    end else if (start) begin
-      phase <= INIT;
-      step  <= '0;
+  phase_t     phase_next;
+  logic [4:0] step_next;
+
+  always_comb begin
+    phase_next = phase;
+    step_next  = step;
+    if (start) begin
+      phase_next = INIT;
+      step_next  = '0;
     end else begin
       case (phase)
         INIT: begin
-          step <= step + 5'd1;
+          step_next = step + 5'd1;
           if (step == 5'd9) begin
-            phase <= WAIT_BAND;
-            step  <= '0;
+            phase_next = WAIT_BAND;
+            step_next  = '0;
           end
         end
         WAIT_BAND: begin
           if (band_ready) begin
-            phase <= PLANE;
+            phase_next = PLANE;
           end
         end
         PLANE: begin
-          step <= step + 5'd1;
+          step_next = step + 5'd1;
           if (step == 5'd0 && z >= 26'(range_max)) begin
-            phase <= BAND_END;
-            step  <= '0;
+            phase_next = BAND_END;
+            step_next  = '0;
           end else if (plane_skip) begin
-            step <= '0;
+            step_next = '0;
             if (last_plane) begin
-              phase <= BAND_END;
+              phase_next = BAND_END;
             end
           end else if (step == 5'd29) begin
-            phase <= ROWS;
-            step  <= '0;
+            phase_next = ROWS;
+            step_next  = '0;
           end
         end
         ROWS: begin
           if (step != 5'd3) begin
-            step <= step + 5'd1;
+            step_next = step + 5'd1;
           end else if (row_step) begin
-            step <= '0;
+            step_next = '0;
             if (row_last && last_plane) begin
-              phase <= BAND_END;
+              phase_next = BAND_END;
             end else if (row_last) begin
-              phase <= PLANE;
+              phase_next = PLANE;
             end
           end
         end
         BAND_END: begin
           if (command_free && last_band) begin
-            phase <= IDLE;
+            phase_next = IDLE;
           end else if (command_free) begin
-            phase <= WAIT_BAND;
+            phase_next = WAIT_BAND;
           end
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      step  <= '0;
+    end else begin
+      phase <= phase_next;
+      step  <= step_next;
     end
   end
 
@@ -658,9 +671,18 @@ module vsc_row_walker (
   logic signed [25:0] plane_a;
   logic signed [17:0] plane_b;
 
-  assign init_phase  = phase == INIT;
-  assign plane_phase = phase == PLANE;
-  assign rows_phase  = phase == ROWS;
+  // the phase flags steer 44 operand bits, so they come straight from registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_phase  <= 1'b0;
+      plane_phase <= 1'b0;
+      rows_phase  <= 1'b0;
+    end else begin
+      init_phase  <= phase_next == INIT;
+      plane_phase <= phase_next == PLANE;
+      rows_phase  <= phase_next == ROWS;
+    end
+  end
 
   assign init_a = ({26{init_hot[1]}} & 26'(cfg_qa))
                 | ({26{init_hot[2]}} & 26'(cfg_qe))
@@ -1006,26 +1028,58 @@ module vsc_row_walker (
     .gated_clk   (row_clk)
   );
 
+  // row loop selects, decoded from the next phase and step, and both base
+  // sums formed side by side, which keeps the decode off the adder inputs
+  logic        take_bound;
+  logic        take_base;
+  logic        take_start;
+  logic        take_y;
+  logic        take_row;
+  logic [31:0] base_plus_start;
+  logic [31:0] base_plus_width;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_bound <= 1'b0;
+      take_base  <= 1'b0;
+      take_start <= 1'b0;
+      take_y     <= 1'b0;
+    end else begin
+      take_bound <= phase_next == PLANE && step_next == 5'd22;
+      take_base  <= phase_next == PLANE && step_next == 5'd26;
+      take_start <= phase_next == PLANE && step_next == 5'd28;
+      take_y     <= phase_next == PLANE && step_next != 5'd22 && step_next != 5'd26 && step_next != 5'd28;
+    end
+  end
+
+  assign take_row        = ~(take_bound | take_base | take_start | take_y);
+  assign base_plus_start = row_base + 32'(start_index);
+  assign base_plus_width = row_base + 32'(nx);
+
   always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       row      <= '0;
       y        <= '0;
       e        <= '0;
       row_base <= '0;
-    end else if (phase == PLANE && step == 5'd22) begin
-      row <= bound_index;
-      e   <= bound_value;
-    end else if (phase == PLANE && step == 5'd26) begin
-      row_base <= 32'(result);
-    end else if (phase == PLANE && step == 5'd28) begin
-      row_base <= row_base + 32'(start_index);
-    end else if (phase == PLANE) begin
-      y <= 27'(result);
     end else begin
-      row      <= row + 10'd1;
-      y        <= y + 27'(cfg_pitch);
-      e        <= e + 24'(step_e);
-      row_base <= row_base + 32'(nx);
+      if (take_bound) begin
+        row <= bound_index;
+        e   <= bound_value;
+      end else if (take_row) begin
+        row <= row + 10'd1;
+        e   <= e + 24'(step_e);
+      end
+      if (take_y) begin
+        y <= 27'(result);
+      end else if (take_row) begin
+        y <= y + 27'(cfg_pitch);
+      end
+      if (take_base | take_start | take_row) begin
+        row_base <= ({32{take_base}} & 32'(result))
+                  | ({32{take_start}} & base_plus_start)
+                  | ({32{take_row}} & base_plus_width);
+      end
     end
   end
 

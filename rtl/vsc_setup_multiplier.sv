@@ -1,6 +1,7 @@
 module vsc_setup_multiplier #(
   parameter int A_WIDTH = 26,
-  parameter int B_WIDTH = 18
+  parameter int B_WIDTH = 18,
+  parameter int EARLY_LEVELS = 0
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -46,6 +47,8 @@ module vsc_setup_multiplier #(
   endfunction
 
   localparam int LEVELS = level_count(ROWS);
+  localparam int SPLIT  = (EARLY_LEVELS > 0 && EARLY_LEVELS < LEVELS) ? EARLY_LEVELS : LEVELS;
+  localparam int MIDDLE = rows_after(ROWS, SPLIT);
 
   // partial product rows
   logic [ROWS-1:0][WIDTH-1:0] partial_rows;
@@ -63,7 +66,10 @@ module vsc_setup_multiplier #(
   assign partial_rows[B_WIDTH-1] = WIDTH'(last_bits) << (B_WIDTH - 1);
   assign partial_rows[B_WIDTH] = sign_constant();
 
-  // carry-save reduction, three rows to two at each level
+  // carry-save reduction, three rows to two at each level. the register stage
+  // sits after the tree, or after its first levels where the operands arrive late
+  logic [ROWS-1:0][WIDTH-1:0] middle_rows;
+
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int IN_ROWS = rows_after(ROWS, level);
     localparam int GROUPS  = IN_ROWS / 3;
@@ -73,6 +79,8 @@ module vsc_setup_multiplier #(
 
     if (level == 0) begin : g_first
       assign rows_in = partial_rows;
+    end else if (level == SPLIT) begin : g_middle
+      assign rows_in = middle_rows;
     end else begin : g_next
       assign rows_in = g_level[level-1].rows_out;
     end
@@ -93,50 +101,56 @@ module vsc_setup_multiplier #(
     end
   end
 
-  // sum and carry vectors, then one carry-propagate adder
-  logic             sum_valid;
-  logic             sum_clk;
-  logic             product_clk;
-  logic [WIDTH-1:0] sum_row;
-  logic [WIDTH-1:0] carry_row;
+  // middle rows, then the rest of the tree and one carry-propagate adder
+  logic middle_valid;
+  logic middle_clk;
+  logic product_clk;
 
-  vsc_clock_gate u_sum_gate (
+  vsc_clock_gate u_middle_gate (
     .clk         (clk),
     .enable      (issue),
     .test_enable (test_enable),
-    .gated_clk   (sum_clk)
+    .gated_clk   (middle_clk)
   );
 
   vsc_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (sum_valid),
+    .enable      (middle_valid),
     .test_enable (test_enable),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      middle_valid <= 1'b0;
     end else begin
-      sum_valid <= issue;
+      middle_valid <= issue;
     end
   end
 
-  always_ff @(posedge sum_clk or negedge rst_n) begin
+  always_ff @(posedge middle_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_row   <= '0;
-      carry_row <= '0;
+      middle_rows <= '0;
     end else begin
-      sum_row   <= g_level[LEVELS-1].rows_out[0];
-      carry_row <= g_level[LEVELS-1].rows_out[1];
+      for (int row = 0; row < ROWS; row++) begin
+        middle_rows[row] <= (row < MIDDLE) ? g_level[SPLIT-1].rows_out[row] : '0;
+      end
     end
+  end
+
+  logic [1:0][WIDTH-1:0] final_rows;
+
+  if (SPLIT == LEVELS) begin : g_late_register
+    assign final_rows = {middle_rows[1], middle_rows[0]};
+  end else begin : g_early_register
+    assign final_rows = {g_level[LEVELS-1].rows_out[1], g_level[LEVELS-1].rows_out[0]};
   end
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= sum_row + carry_row;
+      product <= final_rows[0] + final_rows[1];
     end
   end
 
