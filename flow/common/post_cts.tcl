@@ -1,3 +1,5 @@
+source $::env(REPO_FLOW)/common/sram_clock_attach.tcl
+
 # port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(VSC_SDC)

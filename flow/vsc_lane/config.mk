@@ -12,6 +12,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(REPO)/constraints/vsc_lane_func.sdc
 export VSC_SDC = $(SDC_FILE)
 export VSC_FLOW = 1
+export REPO_FLOW = $(REPO)/flow
 
 # memory views
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
@@ -59,6 +60,7 @@ export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/common/supplies.tcl
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(REPO)/flow/common/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -66,4 +68,5 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc_lane/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,6 @@
+# the placer keeps the flat adjustment of the floorplan. for routing, Metal2
+# is kept light because a crowded Metal2 is what slows the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
