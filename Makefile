@@ -10,7 +10,7 @@ LANE_RESULTS = build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
 TOP_RESULTS = build/vsc/results/ihp-sg13g2/vsc/base
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: lane-place lane lane-views top-place top floorplan-check floorplan-check-lane floorplan-check-top synth-count
+.PHONY: lane-place lane lane-views top-views handoff top-place top floorplan-check floorplan-check-lane floorplan-check-top synth-count
 
 lane-place:
 	$(LANE_FLOW) place
@@ -20,9 +20,29 @@ lane:
 
 # one session for each corner, so that no view takes another corner's delays
 lane-views:
-	CORNER=slow $(OPENROAD) flow/common/views.tcl
-	CORNER=fast $(OPENROAD) flow/common/views.tcl
-	CORNER=typ $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane CORNER=slow $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane CORNER=fast $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane CORNER=typ $(OPENROAD) flow/common/views.tcl
+
+top-views:
+	LEVEL=vsc CORNER=slow $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc CORNER=fast $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc CORNER=typ $(OPENROAD) flow/common/views.tcl
+
+# hand-off views of each level: GDS, LEF, Liberty for each corner, netlist,
+# SPEF and the constraints of every mode
+HANDOFF = build/handoff
+
+handoff: lane-views top-views
+	for level in vsc_lane vsc; do \
+	  results=build/$$level/results/ihp-sg13g2/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typ.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_mbist.sdc $(HANDOFF)/$$level/; \
+	done
 
 top-place:
 	$(TOP_FLOW) place

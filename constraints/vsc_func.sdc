@@ -23,7 +23,11 @@ if {![info exists ::env(VSC_FLOW)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# the hand-off timing views are written without drivers, because
+# write_timing_model would add the clock driver's delay to every arc.
+if {![info exists ::env(VSC_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

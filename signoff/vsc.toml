@@ -41,3 +41,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# peak window of the sustained workload (band start to the end of the
+# following refill), fed from the six taps at the die edge
+[power]
+mode = "func"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal2", 670.28, 10.0], ["TopMetal2", 1500.80, 10.0], ["TopMetal2", 2441.48, 10.0], ["TopMetal2", 670.28, 3643.58], ["TopMetal2", 1500.80, 3643.58], ["TopMetal2", 2441.48, 3643.58]]
+sources.VSS = [["TopMetal2", 720.28, 10.0], ["TopMetal2", 1660.96, 10.0], ["TopMetal2", 2491.48, 10.0], ["TopMetal2", 720.28, 3643.58], ["TopMetal2", 1660.96, 3643.58], ["TopMetal2", 2491.48, 3643.58]]

@@ -49,3 +49,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# peak window of the sustained workload (band start to the end of the
+# following refill)
+[power]
+mode = "func"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

@@ -1,4 +1,6 @@
-set results build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "vsc_lane"}]
+set results build/$level/results/ihp-sg13g2/$level/base
+set lane_results build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -13,6 +15,9 @@ set libraries [dict create \
 lassign [dict get $libraries $corner] cells memory
 read_liberty $platform/lib/$cells.lib
 read_liberty $sram_dir/lib/$memory.lib
+if {$level eq "vsc"} {
+  read_liberty $lane_results/vsc_lane_$corner.lib
+}
 
 read_db $results/$stage.odb
 source $platform/setRC.tcl
@@ -25,19 +30,22 @@ if {[file exists $results/$stage.spef]} {
 set ::env(VSC_FLOW) 1
 set ::env(VSC_VIEWS) 1
 set ::clock_tree_built 1
-read_sdc constraints/vsc_lane_func.sdc
+read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model $results/vsc_lane_$corner.lib
+write_timing_model $results/${level}_$corner.lib
+
 # the lane's only TopMetal1 shapes are its supply pins, so the abstract drops
 # the TopMetal1 obstruction and the top can bridge its trunks in the corridor.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/vsc_lane.lef
-  set handle [open $results/vsc_lane.lef]
-  set text [read $handle]
-  close $handle
-  regsub {\n    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+} $text "\n" text
-  set handle [open $results/vsc_lane.lef w]
-  puts -nonewline $handle $text
-  close $handle
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+  if {$level eq "vsc_lane"} {
+    set handle [open $results/$level.lef]
+    set text [read $handle]
+    close $handle
+    regsub {\n    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+} $text "\n" text
+    set handle [open $results/$level.lef w]
+    puts -nonewline $handle $text
+    close $handle
+  }
 }

@@ -15,6 +15,7 @@ export SYNTH_CANONICALIZE_TCL = $(REPO)/flow/vsc/synth_blackbox.tcl
 export SDC_FILE = $(REPO)/constraints/vsc_func.sdc
 export VSC_SDC = $(SDC_FILE)
 export VSC_FLOW = 1
+export REPO_FLOW = $(REPO)/flow
 
 # lane views, written one corner a session
 # the SRAM views only let synthesis read the lane's sources, which it then
@@ -70,5 +71,5 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
