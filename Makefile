@@ -1,6 +1,6 @@
 export TMPDIR = /tmp
 
-CORES = 4
+CORES = 8
 # the flow's own makefile must run serially: in parallel it reaches the
 # floorplan's constraint copy before the step that writes it
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(CORES)

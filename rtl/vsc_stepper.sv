@@ -73,7 +73,36 @@ module vsc_stepper #(
   logic [INTEGER_WIDTH-1:0]     rho_integer;
 
   assign test_enable = scan_en | test_mode;
-  assign descending  = own_hi <= 10'd376;
+
+  // direction of the lane's segments, registered because it steers 56 bits of
+  // the step below. own_hi is held from the start of a conversion, long before
+  // the first row is loaded, and the check below holds the register to that.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descending <= 1'b0;
+    end else begin
+      descending <= own_hi <= 10'd376;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && load_row) begin
+      assert (descending == (own_hi <= 10'd376))
+        else $error("segment direction changed within a cycle of a row load");
+    end
+  end
+
+  // both directions are formed side by side and picked with an and-or, which
+  // synthesis cannot fold back into one adder behind the select
+  logic [23:0] a_up;
+  logic [23:0] a_down;
+  logic [31:0] addr_up;
+  logic [31:0] addr_down;
+
+  assign a_up      = a + step_a_value;
+  assign a_down    = a - step_a_value;
+  assign addr_up   = addr + 32'd1;
+  assign addr_down = addr - 32'd1;
 
   // issue and load control
   assign issue      = active & step_ready;
@@ -138,8 +167,8 @@ module vsc_stepper #(
       rho          <= rho_next;
       rho_step1    <= step1_next;
       rho_step2    <= step2_next;
-      a            <= descending ? a - step_a_value : a + step_a_value;
-      addr         <= descending ? addr - 32'd1 : addr + 32'd1;
+      a            <= ({24{descending}} & a_down) | ({24{~descending}} & a_up);
+      addr         <= ({32{descending}} & addr_down) | ({32{~descending}} & addr_up);
       remaining    <= remaining - 10'd1;
       last         <= last_next;
     end

@@ -220,9 +220,21 @@ module vsc_window (
   logic [3:0] mismatch_b;
   logic [7:0] mismatch;
 
+  // each word is reduced on its own and the expected value only picks the
+  // result, so the one expect register does not fan out to every data bit
   for (genvar bank = 0; bank < 4; bank++) begin : g_compare
-    assign mismatch_a[bank] = check_a & (|(read_data[bank] ^ {32{expect_data}}));
-    assign mismatch_b[bank] = check_b & (|(bist_b_data[bank] ^ {32{expect_data}}));
+    logic any_one_a;
+    logic all_one_a;
+    logic any_one_b;
+    logic all_one_b;
+
+    assign any_one_a = |read_data[bank];
+    assign all_one_a = &read_data[bank];
+    assign any_one_b = |bist_b_data[bank];
+    assign all_one_b = &bist_b_data[bank];
+
+    assign mismatch_a[bank] = check_a & (expect_data ? ~all_one_a : any_one_a);
+    assign mismatch_b[bank] = check_b & (expect_data ? ~all_one_b : any_one_b);
     assign mismatch[2*bank] = mismatch_a[bank];
     assign mismatch[2*bank+1] = mismatch_b[bank];
   end
