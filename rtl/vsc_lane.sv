@@ -477,8 +477,18 @@ module vsc_lane #(
     end
   end
 
+  // the check waits for a reset seen at a clock edge, because in simulation
+  // a reset that starts low gives no falling edge to the flops behind it
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (core_rst_n && win_valid_q) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && reset_seen && win_valid_q) begin
       assert (!slot_held[write_slot])
         else $error("window write into slot %0d before its release", write_slot);
     end

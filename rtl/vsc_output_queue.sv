@@ -149,8 +149,18 @@ module vsc_output_queue #(
   end
 
   // credit and place accounting
+  // the checks wait for a reset seen at a clock edge, because in simulation
+  // a reset that starts low gives no falling edge to the flops behind it
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       credit_limit : assert (!(credit_return && !send && credits == 4'(CREDITS)));
       place_limit : assert (reserved <= COUNT_BITS'(DEPTH));
     end

@@ -85,8 +85,18 @@ module vsc_stepper #(
     end
   end
 
+  // the check waits for a reset seen at a clock edge, because in simulation
+  // a reset that starts low gives no falling edge to the flops behind it
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && load_row) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && load_row) begin
       assert (descending == (own_hi <= 10'd376))
         else $error("segment direction changed within a cycle of a row load");
     end

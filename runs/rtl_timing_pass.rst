@@ -72,3 +72,38 @@ had passed in the placement before, behind long chains of small buffers.
 The same pass found that the top's synthesis cannot use a minimum keep size,
 because the lane black box has no cost (``Missing cost information on
 instanced blackbox vsc_lane``), so the top keeps every module.
+
+Lane, second pass
+-----------------
+
+The CI placement at bfaed56 still failed in the walker, now from the phase
+register through the decode that steers the multiplier operands::
+
+    u_row_walker/phase[2]$_DFFE_PN0P_/CLK -> ... fanout3139 ... fanout3033
+      -> u_row_walker/u_multiplier/sum_row[19]$_DFF_PN0_/D   -2.050 (VIOLATED)
+
+The phase flags that steer the 44 operand bits now come from registers
+loaded with the decode of the next state, and the walker's multiplier keeps
+its register after three of its six carry-save levels instead of after the
+whole tree (``EARLY_LEVELS``), with the same two-cycle latency. A short
+Icarus run compared the product with a*b over 20,000 random and corner
+operands for both register positions and found no mismatch. Each cut showed
+the next path, and the two after it were fixed the same way:
+
+=============================================== =========== ========== ======================================
+Placement (slow corner, 8 threads)              WNS (ns)    TNS (ns)   worst endpoint
+=============================================== =========== ========== ======================================
+CI run at bfaed56                               -2.05       -90.1      walker multiplier ``sum_row``
+operand flags, early multiplier register        -1.43       -17.5      walker ``row_base`` (decode on adder)
+row-loop selects registered, base sums apart    -1.59       -17.4      stepper ``step_addr`` (own_hi decode)
+stepper direction registered, BIST per word     -0.46       -10.3      multiplier middle rows
+=============================================== =========== ========== ======================================
+
+The stepper's direction is a decode of the lane's ``own_hi`` register, which
+steered 56 bits of the address and angle steps behind a shared adder. It is
+now registered, with an assertion in the stepper that it equals the decode
+at every row load, and both step directions are formed side by side. The
+BIST compare reduced each word before the single expected-value register
+picks the result, where it had fanned out to all 256 compare bits (-1.09 ns).
+The bench passed all eleven runs after each change with the same cycle
+counts. The last placement counted 34,615 logic cells and 4,868 flops.

@@ -1003,10 +1003,15 @@ module vsc_tb;
   endtask
 
   initial begin
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
+    // a falling edge on both resets ahead of the first clock edge, so that
+    // every flop is reset before any assertion in the design is evaluated
     scan_en = 1'b0;
     test_mode = 1'b0;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    #0.5;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
     scan_in = '0;
     error_count = 0;
     seed = 1;
