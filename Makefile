@@ -103,12 +103,33 @@ ci-early:
 	signoff run signoff/vsc_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI)/vsc_lane_early
 	signoff run signoff/vsc.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/vsc_early
 
+# own checks on the routed levels and the sign-off runs' results
+.PHONY: flat-timing utilization ir-sum em-check scan-shift-final
+
+flat-timing:
+	scripts/flat_timing.sh build/signoff/vsc_lane build/signoff/vsc
+
+utilization:
+	LEVEL=vsc_lane ODB=$(LANE_RESULTS)/6_final.odb $(OPENROAD) scripts/utilization.tcl
+	LEVEL=vsc ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/utilization.tcl
+
+ir-sum:
+	python3 scripts/ir_sum.py build/signoff/vsc_lane build/signoff/vsc
+
+em-check:
+	python3 scripts/em_check.py build/signoff/vsc_lane build/signoff/vsc
+
+scan-shift-final:
+	python3 scripts/scan_shift.py $(LANE_RESULTS)/6_final.odb vsc_lane
+	python3 scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb vsc $(LANE_RESULTS)/6_final.odb
+
 # every level from a clean checkout to GDS, then the sign-off command and the
-# own checks
+# own checks. every check runs even when one before it fails.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane lane-views
 	$(MAKE) top
-	signoff run signoff/vsc_lane.toml --out build/signoff/vsc_lane
-	signoff run signoff/vsc.toml --out build/signoff/vsc
-	$(MAKE) floorplan-check four-state scan-shift
+	$(MAKE) handoff
+	-signoff run signoff/vsc_lane.toml --out build/signoff/vsc_lane
+	-signoff run signoff/vsc.toml --out build/signoff/vsc
+	$(MAKE) -k four-state scan-shift-final flat-timing utilization ir-sum em-check

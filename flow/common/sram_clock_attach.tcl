@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set groups [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
-  dict lappend groups "$inst_name $root_name" $pin_name
+  dict lappend groups [list $inst_name $root_name] $pin_name
 }
 
 set index 0
