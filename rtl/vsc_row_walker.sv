@@ -145,7 +145,7 @@ module vsc_row_walker (
   vsc_setup_multiplier #(
     .A_WIDTH      (26),
     .B_WIDTH      (18),
-    .EARLY_LEVELS (3)
+    .EARLY_LEVELS (2)
   ) u_multiplier (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -56,3 +56,11 @@ load_ff = 20
 mode = "func"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# the window spans 14 beams, so the bank map needs only the four low bits of
+# the beam offset a0 - b(q). the port carries the whole signed b(q) of the
+# interface, which the top also uses for the distributor.
+[[allow]]
+what = "unread_input"
+names = ["ctl_win_base[4]", "ctl_win_base[5]", "ctl_win_base[6]"]
+reason = "only the low four bits of a0 - b(q) select a bank and pair inside the 14-beam window"

@@ -63,8 +63,12 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(REPO)/flow/common/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# sign-off extracts the slow corner at 1.12 times the rule deck's capacitance
+# and the fast one at 0.88, which the flow's estimate does not, so repair
+# aims past zero (the first routed lane lost 0.67 ns of setup and 0.12 ns of
+# hold between the flow's final report and sign-off).
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.5
 export TNS_END_PERCENT = 100
 
 # routing and finishing
