@@ -116,7 +116,7 @@ module vsc_interpolator #(
   logic [3*W-1:0] shifted_ar;
   logic [3*W-1:0] shifted_er;
   logic [3*W-1:0] numerator [1:7];
-  logic [W-1:0]   weight_3 [1:7];
+  logic [7:1][W-1:0] weight_3;
   logic [1:0]     route_byte_3;
   logic           route_azimuth_odd_3;
   logic           route_elevation_odd_3;
@@ -144,11 +144,11 @@ module vsc_interpolator #(
 
   // stage 4: corner (0, 0, 0) takes the remainder, samples routed to corners
   logic [W:0]     weight_sum;
-  logic [W:0]     weight_4 [8];
+  logic [7:0][W:0] weight_4;
   logic [1:0]     corner_bank [8];
   logic [1:0]     corner_byte [8];
   logic [31:0]    corner_word [8];
-  logic [7:0]     sample_4 [8];
+  logic [7:0][7:0] sample_4;
 
   assign weight_sum = (W+1)'(weight_3[1]) + (W+1)'(weight_3[2]) + (W+1)'(weight_3[3]) + (W+1)'(weight_3[4]) + (W+1)'(weight_3[5]) + (W+1)'(weight_3[6]) + (W+1)'(weight_3[7]);
 

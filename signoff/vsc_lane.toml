@@ -64,3 +64,13 @@ to_ns = "peak_to_ns"
 what = "unread_input"
 names = ["ctl_win_base[4]", "ctl_win_base[5]", "ctl_win_base[6]"]
 reason = "only the low four bits of a0 - b(q) select a bank and pair inside the 14-beam window"
+
+# the lane's reset comes from the top's release register for this lane,
+# which is clocked by core_clk, so the release is synchronous at the lane pin
+# and timed by the lane's maximum delay on core_rst_n. only the assertion is
+# asynchronous, and it needs no synchronizer inside the lane.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func", "mbist"]
+reason = "released by the top's per-lane register on core_clk (interface, Resets); assertion asynchronous by design"

@@ -68,6 +68,9 @@ export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
 # aims past zero (the first routed lane lost 0.67 ns of setup and 0.12 ns of
 # hold between the flow's final report and sign-off).
 export HOLD_SLACK_MARGIN = 0.15
+# slew and capacitance are repaired to 20% inside the limits for the same reason
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.5
 export TNS_END_PERCENT = 100
 
