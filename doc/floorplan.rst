@@ -355,6 +355,35 @@ figures from the first top placement, which had four chains on the top's
 ports before they moved to bits 17:12; the top has not been placed with six
 ports since.
 
+Clock trees
+-----------
+
+Both levels build their trees with the flow's tree builder, with leaf
+clusters of at most 8 sinks, which the kit's fanout limit of 8 requires, and
+buffers about every 100 um (``CTS_CLUSTER_SIZE``, ``CTS_BUF_DISTANCE``). The
+tree is built before any timing repair. The constraints are then read again
+with the clocks propagated, so that the port budgets count from the built
+tree, and setup and hold are repaired at the slow and fast corners
+(``flow/common/post_cts.tcl``).
+
+In the lane, ``core_clk`` enters at the east edge. The builder would give the
+sixteen SRAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
+``B_BIST_CLK`` of each macro) a tree of their own, so they are detached before
+the tree is built (``flow/common/sram_clock_detach.tcl``). Afterwards each
+SRAM gets a copy of the leaf buffer nearest its clock pins, driven from that
+buffer's input net and placed just outside the macro's keep-out, so the SRAMs
+are clocked at the depth of the register leaves
+(``flow/common/sram_clock_attach.tcl``). The builder still splits the
+registers from the clock gates, whose own subtrees make them look like
+macros, and balances the two with chains of delay buffers. The first routed
+lane had 86 delay buffers and an insertion delay of 0.98 to 2.06 ns at the
+slow corner and 0.48 to 0.96 ns at the fast corner, as its timing views
+record it (``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+At the top, the lanes' views carry that insertion delay, and the tree builder
+uses it to clock each lane's ``core_clk`` pin earlier than the top's own
+registers. ``fabric_clk`` reaches only the top's registers in the spine.
+
 Checks
 ------
 

@@ -157,3 +157,10 @@ Views handed over
      - tap coordinates, layers and widths, strap pitches of both levels
    * - IR and EM reports
      - static drop and current density of both rails at 1.25 times peak
+
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL``
+(GDS, LEF, netlist, SPEF, one Liberty file for each corner written in a
+session of its own, and the SDC of each mode). The tap and grid description is
+``doc/power_grid.rst``, and the IR and current-density figures are those of
+``make ir-sum`` and ``make em-check``. No view of this list has been signed
+off yet.

@@ -114,3 +114,55 @@ netlist, the number of bits compared, and the mismatches and unknown bits. The
 simulation of a lane netlist of about 53,000 cells and 4,520 flops takes
 three to six minutes, and the whole top is expected to take about five times
 as long.
+
+Checks on the routed levels
+---------------------------
+
+Four more scripts cover what the sign-off command leaves to the project. Each
+prints ``NAME PASS`` or ``NAME FAIL: reason`` as its last line, exits with 1
+on a failure, and fails when a file, report section or figure that it needs
+is missing. Each was seen to fail on the bad inputs in ``tests/cases/ownchecks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 32
+
+   * - Check
+     - What it measures
+     - Passes when
+   * - ``make flat-timing``
+     - Both final netlists from the sign-off runs linked as one design, each
+       lane's SPEF read by instance path and the top's SPEF, every mode's
+       top SDC with propagated clocks and 5% OCV, one mode and corner a
+       session (``scripts/flat_timing.sh``)
+     - setup and hold slack at least 0 in every mode at every corner, and
+       every loaded net annotated
+   * - ``make utilization``
+     - Lane: standard cells (fill and decap excluded) over the core less the
+       SRAM footprints. Top: standard cells over the spine less the bus band.
+       Also the plain channels between the lanes of a column
+       (``scripts/utilization.tcl``)
+     - lane from 45% to 54%, top from 42% to 51%, channels at most 40 um
+   * - ``make ir-sum``
+     - The static drop that sign-off's ir check reports for each rail of
+       both levels, summed and scaled to 1.25 times peak
+       (``scripts/ir_sum.py``)
+     - at most 2% of the supply on each rail
+   * - ``make em-check``
+     - Current in every strap, rail and via from sign-off's
+       ``ir/NET.current.csv`` of both levels, scaled to 1.25 times peak,
+       against the technology LEF's ``DCCURRENTDENSITY`` for its layer
+       (width from the layout) or cut (``scripts/em_check.py``)
+     - every segment and via at most 70% of its limit
+
+The utilization band is the target with one point above it, so a denser
+layout fails, and eight points below it, so an outline left far too large
+also fails.
+
+Static drop and current scale linearly with the load current, so the scripts
+multiply the sign-off figures by 1.25. The two levels are analysed apart. The
+lane is fed at its TopMetal1 pins as ideal sources, and the top draws each
+lane's whole current at the middle of each of its pin shapes. The sum of the
+two worst drops can therefore only overstate the drop at a point, and the
+current in the lane's TopMetal1 pins is lumped at their middle rather than
+spread along them.

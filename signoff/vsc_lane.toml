@@ -1,10 +1,14 @@
 include = "signoff/vsc_lane.limits.toml"
 design = "designs/vsc_lane.json"
 
+# the flow's work folder, so that a second build can be judged beside the first
+[vars]
+work = "build/vsc_lane"
+
 [files]
-synth = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/1_2_yosys.v"
-odb = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/6_final.odb"
-gds = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/vsc_lane/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/vsc_lane/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/vsc_lane/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
