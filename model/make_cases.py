@@ -82,6 +82,18 @@ def short_box(nx, ny, nz, z_near, azimuth_deg, elevation_deg, span):
     return Registers.from_geometry(x0, y0, z_near, pitch, (nx, ny, nz), ta, te, RANGE_START, OUTPUT_BASE)
 
 
+def fine_box(nx, ny, nz, z0, pitch_raw, x0_raw):
+    """box across x = 0 at a pitch below 1/8 sample, in the standard field of view
+
+    X0 and Y0 have their six low bits set, so X0 >> 6 and Y0 >> 6 in the bound guesses drop nearly 1/64 sample,
+    which raises a guess by up to 63 / PITCH index (PITCH as its register integer). Where a lane boundary lies
+    late in its index interval, the guess lands one index above the bound and the correction steps down.
+    """
+    pitch = pitch_raw / 4096
+    return Registers.from_geometry(x0_raw / 4096, -1 / 4096, z0, pitch, (nx, ny, nz), TA, TE, RANGE_START,
+                                   OUTPUT_BASE)
+
+
 def moved(registers):
     bounds, window = throughput.balance(registers)
     registers.bounds = bounds
@@ -127,6 +139,7 @@ def cases():
         ("faces", bounding_box(52, margin=12.0, centre_column=True), "test"),
         ("flat255", flat, "flat"),
         ("small", fan_box(32, 16, 12, 100.0, elevation=4.0), "test"),
+        ("fine", fine_box(48, 24, 12, 24.0, 104, -3841), "test"),
     ]
 
 

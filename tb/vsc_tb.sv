@@ -1391,6 +1391,7 @@ module vsc_tb;
   task automatic test_faces();
     int outside [6];
     int crossed [Lanes];
+    int lane_written [Lanes];
     load_case("faces");
     program_case();
     run_volume();
@@ -1434,6 +1435,22 @@ module vsc_tb;
     for (int q = 1; q < Lanes; q++)
       if (crossed[q] == 0)
         fail($sformatf("no written voxel within half a beam of lane boundary %0d", q));
+
+    // the bound guess for x = 0 lands one index high in every plane, so lanes 1 and 2 rely on the downward correction
+    load_case("fine");
+    program_case();
+    run_volume();
+    load_geometry();
+    for (int q = 0; q < Lanes; q++)
+      lane_written[q] = 0;
+    for (int k = 0; k < geo_nz; k++)
+      for (int j = 0; j < geo_ny; j++)
+        for (int i = 0; i < geo_nx; i++)
+          if (got_written[i + geo_nx * (j + geo_ny * k)])
+            lane_written[lane_of(voxel_a(i, k))]++;
+    $display("fine: %0d voxels written in lane 1 and %0d in lane 2", lane_written[1], lane_written[2]);
+    if (lane_written[1] == 0 || lane_written[2] == 0)
+      fail("case fine writes no voxel on one side of the boundary of lanes 1 and 2");
   endtask
 
   task automatic test_flat255();
