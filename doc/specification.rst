@@ -434,6 +434,51 @@ cells from the interpolator (trial synthesis in ``doc/lane.rst``). The planned
 size becomes about 34,000 logic cells a lane and 16,000 for the top, within the
 specification's synthesis ceilings of 48,000 and 42,000 logic cells.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a840199. From then on a change to ``rtl/`` needs
+a reason from a report, a review finding or a failing test, and the outline
+below joins the specification's targets.
+
+The outline comes from the measured standard-cell area at the last stage
+each level has reached. The lane's figure is the routed lane of the first
+pass (``runs/lane_first_route.rst``, RTL at 26fc9f0), plus the 3,338 um2 of
+logic that the frozen RTL adds at synthesis (34,719 logic cells and 4,916
+flops against 34,615 and 4,868). The top's figure is the top after its clock
+tree and repair in the first pass (``runs/top_first_route.rst``), which has
+not been routed yet, so its routed area will be larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Lane
+     - Top
+   * - standard-cell area (fill and decap excluded)
+     - 713,327 um2
+     - 734,429 um2
+   * - utilization target
+     - 53%
+     - 50%
+   * - area for cells at the target
+     - 1,345,900 um2
+     - 1,468,858 um2
+   * - drawn outline of the first pass
+     - 1,390.56 x 1,806.84 um (49.7%)
+     - spine 380.64 um (66.9%)
+   * - outline at the target
+     - 1,390.56 x 1,750.14 um (52.8%)
+     - spine 495.36 um (50.0%)
+
+The lane keeps its width, which the SRAM strips set, and its core becomes 461
+rows of 3.78 um (1,742.58 um) high. The top keeps the 40 um channel and the
+80.16 um bus band. The die is then 3,276.48 um wide (two lanes and the spine)
+and 3,540.18 um high (two lanes and the channel), 11.60 mm2, against
+3,161.76 x 3,653.58 um (11.55 mm2) in the first pass. The first pass was
+drawn with the earlier outline, and the next floorplans take these figures.
+
 Spine width
 ~~~~~~~~~~~
 

@@ -9,17 +9,16 @@ a top level `vsc` with four copies of the hardened partition `vsc_lane`, each
 holding a sliding window of four elevation slices in four two-port
 1024 x 32 SRAMs.
 
-![Lane after placement](runs/vsc_lane_place.png)
+![Lane after routing](runs/vsc_lane_route.png)
 
-The lane after placement: SRAM strips on the north and south edges, the logic
-channel between them, pins on the east (spine-facing) edge.
+The routed lane of the first pass: SRAM strips on the north and south edges,
+the logic channel between them, pins on the east (spine-facing) edge.
 
-**The design is not signed off.** Neither level has been routed, and no
-whole `signoff run` has been made at either level. The figures below come from
-the runs recorded in `runs/`, at the commits named there. The lane figures are
-from a CI run (`.ci/run`, 15 minutes) on a clean checkout at commit bfaed56,
-and the bench, coverage and mutant figures from `signoff run --only` at the
-commit that carries this README.
+**The design is not signed off.** The first pass to GDS has been made for
+the lane, and `signoff run` has been run whole on it; the top's first global
+route overflowed in the spine and is being redone with a wider spine. The
+RTL is frozen at commit a840199 (see the specification, RTL freeze). Every
+figure below names the run behind it; the records are in `runs/`.
 
 ## Targets and results
 
@@ -28,26 +27,28 @@ commit that carries this README.
 | Throughput, sustained | at least 400 Mvoxel/s | 400.00 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` |
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.00 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` |
-| Setup, slow corner with 5% OCV | closed in every mode | after the tree (earlier RTL): lane -0.03 ns, top -0.24 ns, func mode only | `runs/lane_first_place.rst`, `runs/top_first_place.rst` |
-| Hold, slow and fast | closed | after the tree (earlier RTL): lane +0.04 ns, top -0.01 ns at fast | same |
-| Placed setup, slow corner | within about 5% of the period | lane -2.05 ns (walker multiplier operand select), top -0.22 ns | `runs/README.rst`, `runs/rtl_timing_pass.rst` |
-| Utilization, lane | 53% | 43.2% at placement, in the outline drawn for the earlier, larger netlist | `runs/README.rst` |
-| Utilization, top logic region | 50% | 49.3% at placement | `runs/top_first_place.rst` |
-| Channels between lanes | at most 40 um | 39.9 um | `flow/vsc/config.mk`, floorplan check |
-| Scan chains | at most 2,000 flops | lane 3 chains of 1,569, top 4 chains of at most 1,696 (first top placement) | floorplan check |
-| Static IR drop | at most 2% per rail at 1.25 times peak | not measured | no routed grid yet |
-| Current density | under 70% of the LEF limit at 1.25 times peak | not measured | no routed grid yet |
-| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,521 logic cells, 4,760 flops at `WEIGHT_BITS` = 6 | `make synth-count` |
+| Placed setup, slow corner | within about 5% of the period | lane -0.46 ns (26fc9f0), top -0.22 ns | `runs/rtl_timing_pass.rst` |
+| Setup, slow corner with 5% OCV | closed in every mode | lane -1.13 ns in func and mbist (90 endpoints), sign-off of the first routed lane | `runs/lane_first_route.rst` |
+| Hold, every corner | closed | lane -0.072 ns at fast (60 SRAM address pins) | same |
+| Routing | no violation | lane: 0 router violations, routing and lvs pass; top: global route overflowed (spine) | `runs/lane_first_route.rst`, `runs/top_first_route.rst` |
+| Utilization, lane | 53% | 49.7% routed; the frozen outline gives 52.8% | `make utilization`, specification (RTL freeze) |
+| Utilization, top logic region | 50% | 66.9% after the clock tree in a 380.64 um spine; the frozen outline gives 50.0% | `runs/top_first_route.rst` |
+| Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
+| Scan chains | at most 2,000 flops | lane 3 chains of 1,605 (4,815 scan flops, first routed lane) | placement log, floorplan check |
+| Static IR drop | at most 2% per rail at 1.25 times peak | lane passes sign-off's ir check; the sum of both levels is not measured until the top is routed | `make ir-sum` |
+| Current density | under 70% of the LEF limit at 1.25 times peak | not measured until the top is routed | `make em-check` |
+| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,719 logic cells, 4,916 flops at `WEIGHT_BITS` = 6 (frozen RTL) | `make synth-count` |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,031 logic cells, 6,738 flops | `make synth-count` |
-| Coverage | 90% of lines and branches | passed (98.4% lines, 95.5% branches in the first judged run) | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 20 of 20; four survivors still want tests (listed below) | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, lane sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), control 20 of 20; lane 23 of 30 (76.7%), control 17 of 20 | `make ci-top`, lane sign-off |
 
 What is open stands in `signoff/pending`, one row per miss, with its figure.
-The mutants check passes, but four survivors of its draw still want better
-tests: the BIST port A memory enable of one lane (`rtl/vsc_window.sv`), the
-output FIFO's full flag (`rtl/vsc_output_fifo.sv`), a synchronizer first stage
-without reset (`rtl/vsc_sync.sv`) and the walker's slot tags without reset
-(`rtl/vsc_row_walker.sv`).
+The top's four surviving mutants were studied against an unmutated copy at
+every output in every cycle of all eleven runs and of an extra reset and BIST
+sequence, and none changed an output. Two can be shown from the RTL to change no
+output (a bit that a `>= 8` compare never reads, and slot tags read only
+behind a flag that is reset), and two need a memory fault or a reset without a clock edge to show.
+No test was added for them, and they remain listed as survivors.
 
 ## Tools
 
@@ -63,11 +64,14 @@ NumPy.
 |---|---|
 | `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check and the four-state simulation |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
-| `make lane-views` | the lane's Liberty, one corner a session |
+| `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check |
+| `make flat-timing`, `make utilization`, `make ir-sum`, `make em-check` | own checks on the routed levels and the sign-off results |
 | `make top-place`, `make top` | top flow to placement, or to the end |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, chains, layers, supplies |
 | `make four-state` | four-state reset simulation of the RTL in Icarus |
-| `make scan-shift` | shift through every chain of the placed lane netlist |
+| `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed lane, or of both final levels |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bounds` | geometry error bounds of the reference geometries |
 | `make synth-count` | cell counts of both levels, buffers and ties apart |
