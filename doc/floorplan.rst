@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a near-square die of 3,161.76 x 3,653.58 um (aspect 1.16). Four
+The block is a near-square die of 3,276.48 x 3,653.58 um (aspect 1.12). Four
 copies of the lane partition stand in two columns on either side of a
 north-south spine that holds all top-level logic. Every size below is the one
 the flow scripts draw. Sizes derived from synthesis are marked as measured,
@@ -192,11 +192,11 @@ axis, so every lane's pins face the spine.
    * - ``u_lane2``
      - north-east
      - MY
-     - 1,771.20, 1,846.74
+     - 1,885.92, 1,846.74
    * - ``u_lane3``
      - south-east
      - MY
-     - 1,771.20, 0
+     - 1,885.92, 0
 
 The channel between the two lanes of a column is 39.9 um high, which is
 95 tracks of 0.42 um. Every lane origin then lies on the top's Metal3 and
@@ -205,9 +205,12 @@ Metal5 track grid, so the lane pins fall on the top's tracks.
 Spine
 ~~~~~
 
-The spine is 380.64 um wide and spans the die height. Its middle 80.16 um is
+The spine is 495.36 um wide and spans the die height. Its middle 80.16 um is
 the band of the beam-sum bus, which holds no rows, no cells and no supply
-vias. The two logic strips of 150.24 um on either side hold the top's rows.
+vias. The two logic strips of 207.60 um on either side hold the top's rows. The
+spine was 380.64 um wide in the first pass, whose global route overflowed
+(``runs/top_first_route.rst``), and was widened to the width that the 50%
+target calls for at the measured cell area.
 The channels hold no rows, so they carry only wires.
 
 .. list-table::
@@ -237,12 +240,15 @@ mid-height, and the second (the flops that drive ``bsum_out_``) rows 896 to
 965 at the north end. Each stage then spans half the block, so the bus crosses
 in exactly two cycles.
 
-The logic width is rounded up to two strips of 313 sites (300.48 um). The band
-holds the 257 nets of the bus on 167 tracks a layer of Metal2 and Metal4
-(334 in all), so the bus takes 77% of them. The logic strips give 1,252
-vertical tracks on the same two layers, and the 579 lane nets that cross each
-half of the spine take 46% of them. The top's utilization is measured over
-the spine less the band.
+The estimate above gave two strips of 313 sites (300.48 um of logic), and the
+first pass was drawn so. Its clock tree, repair and 1,258 hold buffers took
+the top's cells to 734,429 um2, 34% more than the estimate, and 66.9% of the
+spine less the band. The strips are now 207.60 um each (415.20 um of logic),
+which holds that area at 50%. The band holds the 257 nets of the bus on 167
+tracks a layer of Metal2 and Metal4 (334 in all), so the bus takes 77% of
+them, and ``flow/vsc/global_route.tcl`` gives the band all of its tracks in
+the global route and the rest of the spine 90% of its vertical tracks. The
+top's utilization is measured over the spine less the band.
 
 Channels
 ~~~~~~~~
@@ -300,22 +306,22 @@ and Metal5, and each position takes one pin on each layer.
      - 103
    * - ``bsum_in_``
      - south
-     - band, 1,540.80 to 1,620.96
+     - band, 1,598.16 to 1,678.32
      - 0.48
      - 257
    * - ``bsum_out_``
      - north
-     - band, 1,540.80 to 1,620.96
+     - band, 1,598.16 to 1,678.32
      - 0.48
      - 257
    * - clocks, resets and test
      - south
-     - west logic strip, 1,390.56 to 1,540.80
+     - west logic strip, 1,390.56 to 1,598.16
      - 4.80
      - 6
    * - ``scan_in``, ``scan_out``
      - south
-     - east logic strip, 1,620.96 to 1,771.20
+     - east logic strip, 1,678.32 to 1,885.92
      - 1.92
      - 24
 

@@ -148,19 +148,19 @@ so the bridges end at least 8 um short of it.
      - lanes 0 and 1, west channel
    * - spine
      - VDD
-     - 1,480.80 to 1,520.80
+     - 1,538.16 to 1,578.16
      - spine, west of the band
    * - spine
      - VSS
-     - 1,640.96 to 1,680.96
+     - 1,698.32 to 1,738.32
      - spine, east of the band
    * - east column
      - VDD
-     - 2,421.48 to 2,461.48
+     - 2,536.20 to 2,576.20
      - lanes 2 and 3, east channel
    * - east column
      - VSS
-     - 2,471.48 to 2,511.48
+     - 2,586.20 to 2,626.20
      - lanes 2 and 3, east channel
 
 Taps
@@ -183,24 +183,24 @@ block's only supply pins (TopMetal2) and the only sources of its IR analysis.
      - 650.28, 3,633.58 to 690.28, 3,653.58
    * - VDD
      - spine
-     - 1,480.80, 0 to 1,520.80, 20
-     - 1,480.80, 3,633.58 to 1,520.80, 3,653.58
+     - 1,538.16, 0 to 1,578.16, 20
+     - 1,538.16, 3,633.58 to 1,578.16, 3,653.58
    * - VDD
      - east column
-     - 2,421.48, 0 to 2,461.48, 20
-     - 2,421.48, 3,633.58 to 2,461.48, 3,653.58
+     - 2,536.20, 0 to 2,576.20, 20
+     - 2,536.20, 3,633.58 to 2,576.20, 3,653.58
    * - VSS
      - west column
      - 700.28, 0 to 740.28, 20
      - 700.28, 3,633.58 to 740.28, 3,653.58
    * - VSS
      - spine
-     - 1,640.96, 0 to 1,680.96, 20
-     - 1,640.96, 3,633.58 to 1,680.96, 3,653.58
+     - 1,698.32, 0 to 1,738.32, 20
+     - 1,698.32, 3,633.58 to 1,738.32, 3,653.58
    * - VSS
      - east column
-     - 2,471.48, 0 to 2,511.48, 20
-     - 2,471.48, 3,633.58 to 2,511.48, 3,653.58
+     - 2,586.20, 0 to 2,626.20, 20
+     - 2,586.20, 3,633.58 to 2,626.20, 3,653.58
 
 Sizing
 ------
