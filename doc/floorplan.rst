@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a near-square die of 3,276.48 x 3,653.58 um (aspect 1.12). Four
+The block is a near-square die of 3,276.96 x 3,653.58 um (aspect 1.11). Four
 copies of the lane partition stand in two columns on either side of a
 north-south spine that holds all top-level logic. Every size below is the one
 the flow scripts draw. Sizes derived from synthesis are marked as measured,
@@ -192,11 +192,11 @@ axis, so every lane's pins face the spine.
    * - ``u_lane2``
      - north-east
      - MY
-     - 1,885.92, 1,846.74
+     - 1,886.40, 1,846.74
    * - ``u_lane3``
      - south-east
      - MY
-     - 1,885.92, 0
+     - 1,886.40, 0
 
 The channel between the two lanes of a column is 39.9 um high, which is
 95 tracks of 0.42 um. Every lane origin then lies on the top's Metal3 and
@@ -205,12 +205,13 @@ Metal5 track grid, so the lane pins fall on the top's tracks.
 Spine
 ~~~~~
 
-The spine is 495.36 um wide and spans the die height. Its middle 80.16 um is
+The spine is 495.84 um wide and spans the die height. Its middle 80.16 um is
 the band of the beam-sum bus, which holds no rows, no cells and no supply
-vias. The two logic strips of 207.60 um on either side hold the top's rows. The
+vias. The two logic strips of 207.84 um (433 sites) on either side hold the top's rows. The
 spine was 380.64 um wide in the first pass, whose global route overflowed
 (``runs/top_first_route.rst``), and was widened to the width that the 50%
-target calls for at the measured cell area.
+target calls for at the measured cell area, rounded up so that each strip
+is a whole number of sites.
 The channels hold no rows, so they carry only wires.
 
 .. list-table::
@@ -243,7 +244,7 @@ in exactly two cycles.
 The estimate above gave two strips of 313 sites (300.48 um of logic), and the
 first pass was drawn so. Its clock tree, repair and 1,258 hold buffers took
 the top's cells to 734,429 um2, 34% more than the estimate, and 66.9% of the
-spine less the band. The strips are now 207.60 um each (415.20 um of logic),
+spine less the band. The strips are now 207.84 um each (415.68 um of logic),
 which holds that area at 50%. The band holds the 257 nets of the bus on 167
 tracks a layer of Metal2 and Metal4 (334 in all), so the bus takes 77% of
 them, and ``flow/vsc/global_route.tcl`` gives the band all of its tracks in
@@ -306,22 +307,22 @@ and Metal5, and each position takes one pin on each layer.
      - 103
    * - ``bsum_in_``
      - south
-     - band, 1,598.16 to 1,678.32
+     - band, 1,598.40 to 1,678.56
      - 0.48
      - 257
    * - ``bsum_out_``
      - north
-     - band, 1,598.16 to 1,678.32
+     - band, 1,598.40 to 1,678.56
      - 0.48
      - 257
    * - clocks, resets and test
      - south
-     - west logic strip, 1,390.56 to 1,598.16
+     - west logic strip, 1,390.56 to 1,598.40
      - 4.80
      - 6
    * - ``scan_in``, ``scan_out``
      - south
-     - east logic strip, 1,678.32 to 1,885.92
+     - east logic strip, 1,678.56 to 1,886.40
      - 1.92
      - 24
 

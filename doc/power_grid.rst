@@ -148,19 +148,19 @@ so the bridges end at least 8 um short of it.
      - lanes 0 and 1, west channel
    * - spine
      - VDD
-     - 1,538.16 to 1,578.16
+     - 1,538.40 to 1,578.40
      - spine, west of the band
    * - spine
      - VSS
-     - 1,698.32 to 1,738.32
+     - 1,698.56 to 1,738.56
      - spine, east of the band
    * - east column
      - VDD
-     - 2,536.20 to 2,576.20
+     - 2,536.68 to 2,576.68
      - lanes 2 and 3, east channel
    * - east column
      - VSS
-     - 2,586.20 to 2,626.20
+     - 2,586.68 to 2,626.68
      - lanes 2 and 3, east channel
 
 Taps
@@ -183,24 +183,24 @@ block's only supply pins (TopMetal2) and the only sources of its IR analysis.
      - 650.28, 3,633.58 to 690.28, 3,653.58
    * - VDD
      - spine
-     - 1,538.16, 0 to 1,578.16, 20
-     - 1,538.16, 3,633.58 to 1,578.16, 3,653.58
+     - 1,538.40, 0 to 1,578.40, 20
+     - 1,538.40, 3,633.58 to 1,578.40, 3,653.58
    * - VDD
      - east column
-     - 2,536.20, 0 to 2,576.20, 20
-     - 2,536.20, 3,633.58 to 2,576.20, 3,653.58
+     - 2,536.68, 0 to 2,576.68, 20
+     - 2,536.68, 3,633.58 to 2,576.68, 3,653.58
    * - VSS
      - west column
      - 700.28, 0 to 740.28, 20
      - 700.28, 3,633.58 to 740.28, 3,653.58
    * - VSS
      - spine
-     - 1,698.32, 0 to 1,738.32, 20
-     - 1,698.32, 3,633.58 to 1,738.32, 3,653.58
+     - 1,698.56, 0 to 1,738.56, 20
+     - 1,698.56, 3,633.58 to 1,738.56, 3,653.58
    * - VSS
      - east column
-     - 2,586.20, 0 to 2,626.20, 20
-     - 2,586.20, 3,633.58 to 2,626.20, 3,653.58
+     - 2,586.68, 0 to 2,626.68, 20
+     - 2,586.68, 3,633.58 to 2,626.68, 3,653.58
 
 Sizing
 ------

@@ -470,12 +470,14 @@ not been routed yet, so its routed area will be larger.
      - spine 380.64 um (66.9%)
    * - outline at the target
      - 1,390.56 x 1,750.14 um (52.8%)
-     - spine 495.36 um (50.0%)
+     - spine 495.84 um (49.9%)
 
 The lane keeps its width, which the SRAM strips set, and its core becomes 461
 rows of 3.78 um (1,742.58 um) high. The top keeps the 40 um channel and the
-80.16 um bus band. The die is then 3,276.48 um wide (two lanes and the spine)
-and 3,540.18 um high (two lanes and the channel), 11.60 mm2, against
+80.16 um bus band, and its spine is rounded up to 495.84 um so that both logic
+strips are a whole number of sites. The die is then 3,276.96 um wide (two
+lanes and the spine) and 3,540.18 um high (two lanes and the channel),
+11.60 mm2, against
 3,161.76 x 3,653.58 um (11.55 mm2) in the first pass. The first pass was
 drawn with the earlier outline, and the next floorplans take these figures.
 

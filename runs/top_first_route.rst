@@ -47,7 +47,16 @@ The spine carries every vertical wire of the top, and at 66.9% utilization
 its cells also take much of Metal2. The written track count (579 nets beside
 the band in each half, ``doc/specification.rst``, Spine width) leaves out the
 top's own logic, which the first pass shows is not small. This is the
-failure that review finding R12 warned of. The spine is widened to 495.36 um,
-the width that the 50% target calls for at the measured cell area (RTL
-freeze, ``doc/specification.rst``), and the die becomes 3,276.48 um wide. The
-lanes keep the outline of the first pass. The taps move with the trunks.
+failure that review finding R12 warned of. The spine is widened to the
+width that the 50% target calls for at the measured cell area (RTL freeze,
+``doc/specification.rst``). The first redraw, at 495.36 um, stopped in
+detailed placement::
+
+    [WARNING DPL-0006] Site aligned check failed (1030).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+because the band, centred in the spine, then had its edges half a site off
+the grid, and with them the fixed flops of the bus stages. The spine is
+495.84 um, so that each logic strip is 433 whole sites, and the die 3,276.96
+um wide. The lanes keep the outline of the first pass. The taps move with the
+trunks.

@@ -48,5 +48,5 @@ load_ff = 20
 mode = "func"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal2", 670.28, 10.0], ["TopMetal2", 1558.16, 10.0], ["TopMetal2", 2556.20, 10.0], ["TopMetal2", 670.28, 3643.58], ["TopMetal2", 1558.16, 3643.58], ["TopMetal2", 2556.20, 3643.58]]
-sources.VSS = [["TopMetal2", 720.28, 10.0], ["TopMetal2", 1718.32, 10.0], ["TopMetal2", 2606.20, 10.0], ["TopMetal2", 720.28, 3643.58], ["TopMetal2", 1718.32, 3643.58], ["TopMetal2", 2606.20, 3643.58]]
+sources.VDD = [["TopMetal2", 670.28, 10.0], ["TopMetal2", 1558.40, 10.0], ["TopMetal2", 2556.68, 10.0], ["TopMetal2", 670.28, 3643.58], ["TopMetal2", 1558.40, 3643.58], ["TopMetal2", 2556.68, 3643.58]]
+sources.VSS = [["TopMetal2", 720.28, 10.0], ["TopMetal2", 1718.56, 10.0], ["TopMetal2", 2606.68, 10.0], ["TopMetal2", 720.28, 3643.58], ["TopMetal2", 1718.56, 3643.58], ["TopMetal2", 2606.68, 3643.58]]

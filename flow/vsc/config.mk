@@ -33,8 +33,8 @@ export ABC_AREA = 1
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
 # floorplan
-export DIE_AREA = 0 0 3276.48 3653.58
-export CORE_AREA = 0 0 3276.48 3653.58
+export DIE_AREA = 0 0 3276.96 3653.58
+export CORE_AREA = 0 0 3276.96 3653.58
 export LANE_WIDTH = 1390.56
 export LANE_HEIGHT = 1806.84
 export LANE_CHANNEL = 39.9
