@@ -20,11 +20,16 @@ top, merger pass          placement     -1.45        -2.1         not read   not
 lane, CI at bfaed56       placement     -2.05        -90.1        -0.21      not read  not run    43.2% of core         this table
 top, reset pass           placement     -0.22        -0.87        not read   not read  not run    not read              ``rtl_timing_pass.rst``
 lane, WEIGHT_BITS 6       placement     -1.21        -38.5        -0.21      not read  not run    41.8% of core         this table (CI run at 45ad584)
+lane, second timing pass  placement     -0.46        -10.3        -0.20      not read  not run    not read              ``rtl_timing_pass.rst``
+lane, first route         GDS           -0.46        -5.69        -0.07      0         0 router   49.7% of core         ``lane_first_route.rst``
+lane, first sign-off      sign-off      -1.13        -44.5        -0.072     n/a       drc pass   49.7% of core         ``lane_first_route.rst``
+top, 380.64 um spine      global route  -0.84        -1.8         +0.05      37,395    not run    66.9% of spine        ``top_first_route.rst``
+top, 495.36 um spine      placement     not read     not read     not read   not run   not run    not read              ``top_first_route.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
 bench, run time           RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``bench_speed.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
-The last row is the lane flow of a CI run on a clean checkout at commit
+The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit
 45ad584: 33,573 logic cells, 4,568 flops and 2,094 buffers in synthesis, three
 chains of 1,509, 1,509 and 1,507 flops, and the floorplan and scan check
 passing every item. The top's synthesis in the same run counted 16,031 logic
@@ -35,12 +40,14 @@ logic cells and 4,760 flops in the lane and placed three chains of 1,569
 flops. Its worst paths are again the walker multiplier's operand select
 (``u_row_walker/u_multiplier/sum_row[19]``, -2.05 ns).
 
-No run has reached detailed routing yet, so no DRC count exists. The lane
-overflow figure is the global placer's routability estimate (73 of about
-49,000 tiles); the lane's global route in the clock-tree run reported no
-overflow.
+The overflow of the first two lane rows is the global placer's routability
+estimate (73 of about 49,000 tiles). The top's overflow figure is the total
+of the router's congestion report at its fifteenth extra iteration. The DRC
+count of a routed run is the detailed router's final count; "drc pass" is
+sign-off's drc check on the GDS. The first lane sign-off's TNS is the sum of
+its 90 failing setup endpoints, and its hold the fast corner's.
 
-Pictures: ``vsc_lane_place.png`` (lane after placement, SRAM strips north
+Pictures: ``vsc_lane_route.png`` (the first routed lane), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,
 the spine and the top's TopMetal2 straps; the lanes are drawn from their
 abstract, which has no cells). Both were drawn by ``scripts/layout_picture.py``
