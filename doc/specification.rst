@@ -441,13 +441,12 @@ The RTL is frozen at commit a840199. From then on a change to ``rtl/`` needs
 a reason from a report, a review finding or a failing test, and the outline
 below joins the specification's targets.
 
-The outline comes from the measured standard-cell area at the last stage
-each level has reached. The lane's figure is the routed lane of the first
-pass (``runs/lane_first_route.rst``, RTL at 26fc9f0), plus the 3,338 um2 of
-logic that the frozen RTL adds at synthesis (34,719 logic cells and 4,916
-flops against 34,615 and 4,868). The top's figure is the top after its clock
-tree and repair in the first pass (``runs/top_first_route.rst``), which has
-not been routed yet, so its routed area will be larger.
+The outline comes from the measured standard-cell area (fill and decap
+excluded) of the frozen RTL. The lane's figure is its routed second build
+(``runs/lane_second_route.rst``: 34,616 logic cells and 4,916 flops at
+synthesis, repaired with the sign-off margins). The top's is the top after
+its clock tree and repair in the 495.84 um spine (``runs/top_first_route.rst``),
+which has not been routed, so its routed area will be somewhat larger.
 
 .. list-table::
    :header-rows: 1
@@ -456,30 +455,33 @@ not been routed yet, so its routed area will be larger.
    * - Figure
      - Lane
      - Top
-   * - standard-cell area (fill and decap excluded)
-     - 713,327 um2
-     - 734,429 um2
+   * - standard-cell area
+     - 735,805 um2
+     - 705,259 um2
    * - utilization target
      - 53%
      - 50%
    * - area for cells at the target
-     - 1,345,900 um2
-     - 1,468,858 um2
-   * - drawn outline of the first pass
-     - 1,390.56 x 1,806.84 um (49.7%)
-     - spine 380.64 um (66.9%)
+     - 1,388,311 um2
+     - 1,410,518 um2
+   * - outline of the builds so far
+     - 1,390.56 x 1,806.84 um (51.5%)
+     - spine 495.84 um (46.5%)
    * - outline at the target
-     - 1,390.56 x 1,750.14 um (52.8%)
-     - spine 495.84 um (49.9%)
+     - 1,390.56 x 1,780.38 um (52.9%)
+     - spine 472.80 um (49.9%)
 
-The lane keeps its width, which the SRAM strips set, and its core becomes 461
-rows of 3.78 um (1,742.58 um) high. The top keeps the 40 um channel and the
-80.16 um bus band, and its spine is rounded up to 495.84 um so that both logic
-strips are a whole number of sites. The die is then 3,276.96 um wide (two
-lanes and the spine) and 3,540.18 um high (two lanes and the channel),
-11.60 mm2, against
-3,161.76 x 3,653.58 um (11.55 mm2) in the first pass. The first pass was
-drawn with the earlier outline, and the next floorplans take these figures.
+The lane keeps its width, which the SRAM strips set, and its core becomes 469
+rows of 3.78 um (1,772.82 um) high. The top keeps the 40 um channel and the
+80.16 um bus band, and its spine is rounded so that both logic strips are a
+whole number of sites. The die is then 3,253.92 um wide (two lanes and the
+spine) and 3,600.66 um high (two lanes and the channel), 11.72 mm2.
+
+The top's width is not settled by utilization alone. Its global route
+overflowed in a 380.64 um spine and again in the 495.84 um spine, with the
+congestion at mid-height, where the top's logic and all vertical traffic
+between the lane pairs meet (review finding R12). The spine's width will be
+set from the routed top, and until then the 472.80 um above is a lower bound.
 
 Spine width
 ~~~~~~~~~~~

@@ -31,8 +31,8 @@ figure below names the run behind it; the records are in `runs/`.
 | Setup, slow corner with 5% OCV | closed in every mode | lane -1.13 ns in func and mbist (90 endpoints), sign-off of the first routed lane | `runs/lane_first_route.rst` |
 | Hold, every corner | closed | lane -0.072 ns at fast (60 SRAM address pins) | same |
 | Routing | no violation | lane: 0 router violations, routing and lvs pass; top: global route overflowed (spine) | `runs/lane_first_route.rst`, `runs/top_first_route.rst` |
-| Utilization, lane | 53% | 49.7% routed; the frozen outline gives 52.8% | `make utilization`, specification (RTL freeze) |
-| Utilization, top logic region | 50% | 66.9% after the clock tree in a 380.64 um spine; the frozen outline gives 49.9% | `runs/top_first_route.rst` |
+| Utilization, lane | 53% | 49.7% (first build), 51.5% (second build, frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
+| Utilization, top logic region | 50% | 66.9% after the clock tree in a 380.64 um spine, 46.5% in a 495.84 um spine; 50% calls for 472.80 um, but both spines overflowed in global route | `runs/top_first_route.rst` |
 | Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
 | Scan chains | at most 2,000 flops | lane 3 chains of 1,605 (4,815 scan flops, first routed lane) | placement log, floorplan check |
 | Static IR drop | at most 2% per rail at 1.25 times peak | lane passes sign-off's ir check; the sum of both levels is not measured until the top is routed | `make ir-sum` |
