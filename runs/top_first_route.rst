@@ -60,3 +60,30 @@ the grid, and with them the fixed flops of the bus stages. The spine is
 495.84 um, so that each logic strip is 433 whole sites, and the die 3,276.96
 um wide. The lanes keep the outline of the first pass. The taps move with the
 trunks.
+
+The widened top
+---------------
+
+At 495.84 um the top's cells took 595,334 um2 at placement and 705,259 um2
+after the tree and repair (39.2% and 46.5% of the spine less the band), and
+the repair after the tree met setup (+0.052 ns) with 497 hold buffers, where
+the narrow spine had needed 1,258. Its global route still did not converge:
+
+================ ================== ============================
+Iteration        overflow (tracks)  of it in zero-capacity cells
+================ ================== ============================
+5                38,061             17,786
+10               31,936             19,247
+15               37,481             16,766
+================ ================== ============================
+
+The run was stopped at its sixteenth extra iteration. Outside the lanes the
+overflow of iteration 15 lies almost all between 1,200 and 2,400 um of
+height (17,612 of 20,715 tracks), around the channel at mid-height, where the
+top's logic sits and where every vertical wire between the distributor,
+merger and FIFOs and the four lanes' port groups passes. A wider spine alone
+does not cure it. What remains to be tried, at the next pass, is to spread
+the top's logic along the spine (the port groups lie at one and three
+quarters of the height), to move the lanes' pins of the ``cfg_`` bundle
+nearer mid-height, and to count the top's own nets into the written track
+count. The top therefore has no detailed route, GDS or sign-off run yet.
