@@ -25,6 +25,8 @@ lane, first route         GDS           -0.46        -5.69        -0.07      0  
 lane, first sign-off      sign-off      -1.13        -44.5        -0.072     n/a       drc pass   49.7% of core         ``lane_first_route.rst``
 top, 380.64 um spine      global route  -0.84        -1.8         +0.05      37,395    not run    66.9% of spine        ``top_first_route.rst``
 top, 495.36 um spine      placement     not read     not read     not read   not run   not run    not read              ``top_first_route.rst``
+top, 495.84 um spine      global route  +0.052       0.0          +0.05      37,481    not run    46.5% of spine        ``top_first_route.rst``
+lane, second build        GDS           -0.14        -0.45        met        0         0 router   51.5% of core         ``lane_second_route.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
 bench, run time           RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``bench_speed.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
