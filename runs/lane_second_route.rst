@@ -36,6 +36,37 @@ against -0.46 ns and -5.69 ns in the first build. The routed lane holds
 than the first build: most of it is the extra hold buffers. This is the area
 from which the RTL freeze derives the lane outline.
 
-The whole sign-off of this build was started with ``--record`` into
-``build/signoff/vsc_lane_c``; its results are in ``signoff/pending`` and the
-README as far as it had got when this record was written.
+Sign-off, as far as it had run
+------------------------------
+
+The whole sign-off of this build was started with ``--record``
+(``signoff run signoff/vsc_lane.toml -D work=build/vsc_lane_c``). When this
+record was written its drc and mutants checks were still running, and its
+slack and electrical verdicts had not been printed. Every other group had
+passed, among them structure (with the window-base bits allowed), crossings
+(with the reset entry), equiv, lvs, routing, antenna, grid, gatesim (22 of 22),
+power and ir. The rtl check's only failure was the pending row written for
+the first build, which nothing under it fails any more: the packed arrays
+paired every register.
+
+Its timing reports (``timing/MODE/CORNER`` under the run's folder) read, for
+``core_clk``:
+
+============== ============= ============
+Corner         Setup (ns)    Hold (ns)
+============== ============= ============
+slow           -0.791        +0.314
+typical        +3.637        +0.171
+fast           +4.926        +0.068
+============== ============= ============
+
+in func and mbist alike, with five failing setup paths listed at the slow
+corner, all from the walker's ``plane_hot`` flags into the multiplier's
+middle rows (``g_level[2].rows_in``). Hold is met at every corner, where the
+first build missed 60 SRAM address pins. The slew, capacitance and fanout
+reports still list one slew miss (3.25 ns on a walker net), three SRAM
+read-data outputs at 66 to 68 fF and six nets over the fanout of 8.
+
+The remaining setup miss needs the walker's operands registered a step
+earlier, which changes its issue schedule; the electrical misses are for an
+ECO stage on the routed lane.

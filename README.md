@@ -14,11 +14,12 @@ holding a sliding window of four elevation slices in four two-port
 The routed lane of the first pass: SRAM strips on the north and south edges,
 the logic channel between them, pins on the east (spine-facing) edge.
 
-**The design is not signed off.** The first pass to GDS has been made for
-the lane, and `signoff run` has been run whole on it; the top's first global
-route overflowed in the spine and is being redone with a wider spine. The
-RTL is frozen at commit a840199 (see the specification, RTL freeze). Every
-figure below names the run behind it; the records are in `runs/`.
+**The design is not signed off.** The lane has been built to GDS twice and
+`signoff run` has been run whole on its first build, and on its second build
+(the frozen RTL) as far as drc and mutants; the top's global route overflowed
+in both spines tried, so the top has no detailed route, GDS or sign-off run.
+The RTL is frozen at commit a840199 (see the specification, RTL freeze).
+Every figure below names the run behind it; the records are in `runs/`.
 
 ## Targets and results
 
@@ -28,8 +29,8 @@ figure below names the run behind it; the records are in `runs/`.
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.00 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` |
 | Placed setup, slow corner | within about 5% of the period | lane -0.46 ns (26fc9f0), top -0.22 ns | `runs/rtl_timing_pass.rst` |
-| Setup, slow corner with 5% OCV | closed in every mode | lane -1.13 ns in func and mbist (90 endpoints), sign-off of the first routed lane | `runs/lane_first_route.rst` |
-| Hold, every corner | closed | lane -0.072 ns at fast (60 SRAM address pins) | same |
+| Setup, slow corner with 5% OCV | closed in every mode | lane -1.13 ns (first build) and -0.79 ns (second build) in func and mbist, walker operand select; top not routed | `runs/lane_first_route.rst`, `runs/lane_second_route.rst` |
+| Hold, every corner | closed | lane -0.072 ns at fast in the first build (60 SRAM address pins), met at every corner in the second (+0.068 ns at fast) | same |
 | Routing | no violation | lane: 0 router violations, routing and lvs pass; top: global route overflowed (spine) | `runs/lane_first_route.rst`, `runs/top_first_route.rst` |
 | Utilization, lane | 53% | 49.7% (first build), 51.5% (second build, frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
 | Utilization, top logic region | 50% | 66.9% after the clock tree in a 380.64 um spine, 46.5% in a 495.84 um spine; 50% calls for 472.80 um, but both spines overflowed in global route | `runs/top_first_route.rst` |
