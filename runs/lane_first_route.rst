@@ -84,6 +84,11 @@ and sample registers, which synthesis mapped as memories with names of its
 own word layout. Gatesim passed on both netlists, so the logic is not in
 doubt, only the names.
 
+Power over the bench's peak window (561,482 to 592,494 ns of the sustained
+workload) was 48.9 mW for one lane, 20.0 mW of it in the four SRAMs and 14.3
+mW in the clock network, and the static drop at that power 0.669 mV (0.056%
+of the supply) against the lane's limit of 0.8%.
+
 Fixes that followed
 -------------------
 

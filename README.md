@@ -36,7 +36,7 @@ Every figure below names the run behind it; the records are in `runs/`.
 | Utilization, top logic region | 50% | 66.9% after the clock tree in a 380.64 um spine, 46.5% in a 495.84 um spine; 50% calls for 472.80 um, but both spines overflowed in global route | `runs/top_first_route.rst` |
 | Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
 | Scan chains | at most 2,000 flops | lane 3 chains of 1,605 (4,815 scan flops, first routed lane) | placement log, floorplan check |
-| Static IR drop | at most 2% per rail at 1.25 times peak | lane passes sign-off's ir check; the sum of both levels is not measured until the top is routed | `make ir-sum` |
+| Static IR drop | at most 2% per rail at 1.25 times peak | lane 0.056% (0.67 mV) at its 48.9 mW over the peak window, first build's sign-off; the sum with the top is not measured until the top is routed | `runs/lane_first_route.rst`, `make ir-sum` |
 | Current density | under 70% of the LEF limit at 1.25 times peak | not measured until the top is routed | `make em-check` |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,719 logic cells, 4,916 flops at `WEIGHT_BITS` = 6 (frozen RTL) | `make synth-count` |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,031 logic cells, 6,738 flops | `make synth-count` |
