@@ -27,6 +27,7 @@ top, 380.64 um spine      global route  -0.84        -1.8         +0.05      37,
 top, 495.36 um spine      placement     not read     not read     not read   not run   not run    not read              ``top_first_route.rst``
 top, 495.84 um spine      global route  +0.052       0.0          +0.05      37,481    not run    46.5% of spine        ``top_first_route.rst``
 lane, second build        GDS           -0.14        -0.45        met        0         0 router   51.5% of core         ``lane_second_route.rst``
+lane, second sign-off     sign-off      -0.791       -22.8        +0.067     n/a       drc pass   51.5% of core         ``lane_second_route.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
 bench, run time           RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``bench_speed.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
@@ -48,6 +49,9 @@ of the router's congestion report at its fifteenth extra iteration. The DRC
 count of a routed run is the detailed router's final count; "drc pass" is
 sign-off's drc check on the GDS. The first lane sign-off's TNS is the sum of
 its 90 failing setup endpoints, and its hold the fast corner's.
+
+``signoff.csv`` is written by ``signoff run ... --record`` (the second lane
+sign-off) and holds the figures that later runs are compared with.
 
 Pictures: ``vsc_lane_route.png`` (the first routed lane), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,

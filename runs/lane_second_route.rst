@@ -36,37 +36,36 @@ against -0.46 ns and -5.69 ns in the first build. The routed lane holds
 than the first build: most of it is the extra hold buffers. This is the area
 from which the RTL freeze derives the lane outline.
 
-Sign-off, as far as it had run
-------------------------------
+Sign-off
+--------
 
-The whole sign-off of this build was started with ``--record``
-(``signoff run signoff/vsc_lane.toml -D work=build/vsc_lane_c``). When this
-record was written its drc and mutants checks were still running, and its
-slack and electrical verdicts had not been printed. Every other group had
-passed, among them structure (with the window-base bits allowed), crossings
-(with the reset entry), equiv, lvs, routing, antenna, grid, gatesim (22 of 22),
-power and ir. The rtl check's only failure was the pending row written for
-the first build, which nothing under it fails any more: the packed arrays
-paired every register.
+The whole sign-off of this build (``signoff run signoff/vsc_lane.toml -D
+work=build/vsc_lane_c --record``, 120 min, drc alone 6,370 s) ended::
 
-Its timing reports (``timing/MODE/CORNER`` under the run's folder) read, for
-``core_clk``:
+    SIGNOFF FAIL vsc_lane (not signed off): 24 passed; failed: rtl, record;
+      open: mutants, slack, electrical
 
-============== ============= ============
-Corner         Setup (ns)    Hold (ns)
-============== ============= ============
-slow           -0.791        +0.314
-typical        +3.637        +0.171
-fast           +4.926        +0.068
-============== ============= ============
+Both failures were pending rows written for the first build, under which
+nothing failed any more (the rtl check paired every register once the
+interpolator's arrays were packed, and the run wrote the record), and both
+rows are removed. Structure (with the window-base bits allowed), crossings
+(with the reset entry), equiv, lvs, drc, routing, antenna, grid, gatesim (22
+of 22), power (49.1 mW over the peak window) and ir passed. The open items:
 
-in func and mbist alike, with five failing setup paths listed at the slow
-corner, all from the walker's ``plane_hot`` flags into the multiplier's
-middle rows (``g_level[2].rows_in``). Hold is met at every corner, where the
-first build missed 60 SRAM address pins. The slew, capacitance and fanout
-reports still list one slew miss (3.25 ns on a walker net), three SRAM
-read-data outputs at 66 to 68 fF and six nets over the fanout of 8.
+========================= ==========================================================
+Check                     Figure
+========================= ==========================================================
+slack                     setup -0.791 ns at slow in func and mbist, 69 endpoints,
+                          22.83 ns in all; hold met at every corner (+0.067 ns fast)
+electrical                2 slew misses (3.25 ns against 2.51), 3 SRAM read-data
+                          outputs at 66 to 68 fF against 64 fF
+mutants                   24 of 30 caught (80%), control 17 of 20
+========================= ==========================================================
 
-The remaining setup miss needs the walker's operands registered a step
-earlier, which changes its issue schedule; the electrical misses are for an
-ECO stage on the routed lane.
+Every failing setup path runs from the walker's ``plane_hot`` flags into the
+multiplier's middle rows (``g_level[2].rows_in``). The remaining cut needs the
+walker's operands registered a step earlier, which changes its issue
+schedule; the electrical misses are for an ECO stage on the routed lane.
+
+The run wrote its 65 figures to ``runs/signoff.csv`` (``--record``), which
+later runs are held to within 2%.
