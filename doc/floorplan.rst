@@ -247,17 +247,21 @@ the top's cells to 734,429 um2, 34% more than the estimate, and 66.9% of the
 spine less the band. The strips are now 207.84 um each (415.68 um of logic),
 which holds that area at 50%. The band holds the 257 nets of the bus on 167
 tracks a layer of Metal2 and Metal4 (334 in all), so the bus takes 77% of
-them, and ``flow/vsc/global_route.tcl`` gives the band all of its tracks in
-the global route and the rest of the spine 90% of its vertical tracks. The
-top's utilization is measured over the spine less the band.
+them. The global route keeps 95% of the Metal4 tracks and 70% of the Metal2
+tracks everywhere (``flow/vsc/fastroute.tcl``), so the band offers 276
+tracks to the bus. The top's utilization is measured over the spine less the
+band.
 
 Channels
 ~~~~~~~~
 
 A channel of 39.9 um has 95 tracks on each of Metal3 and Metal5. It holds no
-cells and no supply metal on either layer, and ``flow/vsc/fastroute.tcl``
-lowers the global-route adjustment there to 0.05 on both layers, against 0.3
-elsewhere.
+cells and no supply metal on either layer. The global route keeps 85% of the
+Metal3 tracks and 95% of the Metal5 tracks (``flow/vsc/fastroute.tcl``), 170
+in a channel, against the platform's 70% on every layer. The router's region
+adjustment cannot serve here, since it only removes tracks from the layer's
+value and wraps the capacity round on tiles that the region's edge cuts, so
+the lower values hold for the whole of both layers.
 
 .. list-table::
    :header-rows: 1

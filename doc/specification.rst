@@ -526,8 +526,8 @@ A 40 um channel has 95 horizontal tracks on each of Metal3 and Metal5 at a
 pitch of 0.42 um, 190 in all. The west channel carries the 141 nets of the
 input stream and the register port (74% of its tracks), and the east channel
 the 103 nets of the voxel output (54%). The platform's default layer
-adjustment would leave about 130 tracks for the west channel, so the channels
-get a lower adjustment of their own. They carry no supply metal on Metal3 or
+adjustment would leave about 130 tracks for the west channel, so Metal3 and
+Metal5 get lower adjustments (0.15 and 0.05) that leave 170. They carry no supply metal on Metal3 or
 Metal5, and their pins are ordered as their destinations in the spine.
 
 Power grid
