@@ -301,7 +301,10 @@ reset alone never leaves them on values that the registers no longer show.
 A core reset is also synchronized into the fabric domain, at its assertion and
 at its release. The fabric side closes the stream ports on ``fabric_clk``
 edges and only then resets both halves of every crossing together, so neither
-half runs against a half in reset. A voxel write already offered on ``vox_``
+half runs against a half in reset. The BIST sequencer's result is the core
+half of such a crossing, since the register file samples it after the finish
+pulse, so it resets with the crossings and keeps its value through a core
+reset alone. A voxel write already offered on ``vox_``
 is kept in a fabric-domain register until it is accepted, so ``vox_valid`` is
 never withdrawn and ``in_ready`` never glitches. No port accepts a transfer
 while the logic behind it is in reset.
@@ -476,6 +479,13 @@ rows of 3.78 um (1,772.82 um) high. The top keeps the 40 um channel and the
 80.16 um bus band, and its spine is rounded so that both logic strips are a
 whole number of sites. The die is then 3,253.92 um wide (two lanes and the
 spine) and 3,600.66 um high (two lanes and the channel), 11.72 mm2.
+
+One change was made after the freeze. The check of the top's clock-domain
+crossings against the RTL showed that the BIST result was reset by the core
+reset alone, while the register file samples it up to three ``fabric_clk``
+cycles after the finish pulse. A core reset in that gap would have recorded a
+failing test as a pass. The result now resets with the crossings' core half
+(``rtl/vsc_bist_sequencer.sv``).
 
 The top's width is not settled by utilization alone. Its global route
 overflowed in a 380.64 um spine and again in the 495.84 um spine, with the

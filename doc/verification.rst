@@ -166,3 +166,17 @@ lane's whole current at the middle of each of its pin shapes. The sum of the
 two worst drops can therefore only overstate the drop at a point, and the
 current in the lane's TopMetal1 pins is lumped at their middle rather than
 spread along them.
+
+Known gaps
+----------
+
+The testbench cannot plant a memory fault, since the SRAM model is the kit's
+and the gate-level runs leave no hierarchy to force. The BIST result and its
+crossing into the register file therefore carry only zeros in simulation, and
+the reset of the result with the crossings' core half is shown by the
+structure of the RTL, not by a test.
+
+No assertion checks that the Gray pointers of the two clock-crossing FIFOs
+change by at most one bit at a clock edge. The sign-off command checks their
+synchronizers' structure only, and the FIFO tests check the data that comes
+out.

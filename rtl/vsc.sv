@@ -219,6 +219,7 @@ module vsc (
   vsc_bist_sequencer u_bist_sequencer (
     .clk         (core_clk),
     .rst_n       (core_shared_rst_n),
+    .link_rst_n  (core_link_rst_n),
     .start       (bist_start),
     .active      (bist_active),
     .finish      (bist_finish),

@@ -1,6 +1,7 @@
 module vsc_bist_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_rst_n,
   input  logic        start,
   output logic        active,
   output logic        finish,
@@ -135,20 +136,27 @@ module vsc_bist_sequencer (
 
   assign active = state != IDLE;
 
-  // lane fail flags and the result, sampled before bist_en falls
+  // lane fail flags, sampled before bist_en falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         fail_seen[lane] <= '0;
       end
-      result <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         fail_seen[lane] <= bist_fail[lane];
       end
-      if (state == DRAIN && wait_count == DRAIN_CYCLES) begin
-        result <= {fail_seen[3], fail_seen[2], fail_seen[1], fail_seen[0]};
-      end
+    end
+  end
+
+  // the fabric samples the result up to three of its cycles after the finish
+  // pulse, so the result resets with the crossing's core half and not with
+  // the core alone.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      result <= '0;
+    end else if (state == DRAIN && wait_count == DRAIN_CYCLES) begin
+      result <= {fail_seen[3], fail_seen[2], fail_seen[1], fail_seen[0]};
     end
   end
 
