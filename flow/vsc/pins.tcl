@@ -26,13 +26,15 @@ proc ports {pattern} {
 
 # pins go in order from the low end of a span, one to each track and layer in
 # turn, and the group is centred in the span. Pins on two layers share a track
-# position, which place_pin refuses, so the shapes are drawn directly.
+# position, which place_pin refuses, so the shapes are drawn directly, at the
+# layers' minimum width of 0.2 um, since on neighbouring tracks a wider pin
+# leaves less than the minimum spacing.
 proc place_group {names edge layers low high pitch} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set length [expr {round(1.0 * $dbu)}]
-  set half_width [expr {round(0.15 * $dbu)}]
+  set half_width [expr {round(0.10 * $dbu)}]
   set slots [expr {([llength $names] + [llength $layers] - 1) / [llength $layers]}]
   set start [expr {$low + ($high - $low - ($slots - 1) * $pitch) / 2}]
   set start [expr {round($start / $pitch) * $pitch}]
