@@ -7,6 +7,7 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(CORES)
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc_lane/config.mk WORK_HOME=$(CURDIR)/build/vsc_lane
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc/config.mk WORK_HOME=$(CURDIR)/build/vsc
 LANE_RESULTS = build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
+LANE_FINAL = build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 TOP_RESULTS = build/vsc/results/ihp-sg13g2/vsc/base
 OPENROAD = openroad -no_init -no_splash -exit
 
@@ -18,11 +19,21 @@ lane-place:
 lane:
 	$(LANE_FLOW)
 
+# timing and electrical ECO on the routed lane, written as the flow variant
+# eco beside it. run it after the lane's sign-off run, whose parasitics it
+# reads: on the flow's own extraction its repair fell 0.05 ns short of
+# sign-off at the slow corner.
+.PHONY: lane-eco
+lane-eco: ECO_PARASITICS = build/signoff/vsc_lane/parasitics
+lane-eco:
+	$(LANE_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) RUN_SCRIPT=$(CURDIR)/flow/vsc_lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # one session for each corner, so that no view takes another corner's delays
 lane-views:
-	LEVEL=vsc_lane CORNER=slow $(OPENROAD) flow/common/views.tcl
-	LEVEL=vsc_lane CORNER=fast $(OPENROAD) flow/common/views.tcl
-	LEVEL=vsc_lane CORNER=typ $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane VARIANT=eco CORNER=slow $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane VARIANT=eco CORNER=fast $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane VARIANT=eco CORNER=typ $(OPENROAD) flow/common/views.tcl
 
 top-views:
 	LEVEL=vsc CORNER=slow $(OPENROAD) flow/common/views.tcl
@@ -34,8 +45,9 @@ top-views:
 HANDOFF = build/handoff
 
 handoff: lane-views top-views
-	for level in vsc_lane vsc; do \
-	  results=build/$$level/results/ihp-sg13g2/$$level/base; \
+	for level in vsc_lane:eco vsc:base; do \
+	  variant=$${level#*:}; level=$${level%:*}; \
+	  results=build/$$level/results/ihp-sg13g2/$$level/$$variant; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
@@ -110,7 +122,7 @@ flat-timing:
 	scripts/flat_timing.sh build/signoff/vsc_lane build/signoff/vsc
 
 utilization:
-	LEVEL=vsc_lane ODB=$(LANE_RESULTS)/6_final.odb $(OPENROAD) scripts/utilization.tcl
+	LEVEL=vsc_lane ODB=$(LANE_FINAL)/6_final.odb $(OPENROAD) scripts/utilization.tcl
 	LEVEL=vsc ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/utilization.tcl
 
 ir-sum:
@@ -120,14 +132,16 @@ em-check:
 	python3 scripts/em_check.py build/signoff/vsc_lane build/signoff/vsc
 
 scan-shift-final:
-	python3 scripts/scan_shift.py $(LANE_RESULTS)/6_final.odb vsc_lane
-	python3 scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb vsc $(LANE_RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py $(LANE_FINAL)/6_final.odb vsc_lane
+	python3 scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb vsc $(LANE_FINAL)/6_final.odb
 
 # every level from a clean checkout to GDS, then the sign-off command and the
 # own checks. every check runs even when one before it fails.
 .PHONY: signoff
 signoff:
-	$(MAKE) lane lane-views
+	$(MAKE) lane
+	-signoff run signoff/vsc_lane.toml -D variant=base --out build/signoff/vsc_lane
+	$(MAKE) lane-eco lane-views
 	$(MAKE) top
 	$(MAKE) handoff
 	-signoff run signoff/vsc_lane.toml --out build/signoff/vsc_lane

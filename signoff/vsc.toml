@@ -88,9 +88,9 @@ reason = "the vox_ port register loads a word only after the synchronized write 
 
 [[macro]]
 name = "vsc_lane"
-lef = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/vsc_lane.lef"
-gds = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/6_final.gds"
-lib = { slow = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/vsc_lane_slow.lib", typical = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/vsc_lane_typ.lib", fast = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/base/vsc_lane_fast.lib" }
+lef = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco/vsc_lane.lef"
+gds = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco/6_final.gds"
+lib = { slow = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco/vsc_lane_slow.lib", typical = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco/vsc_lane_typ.lib", fast = "build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco/vsc_lane_fast.lib" }
 
 # clocks, resets and test controls at the block edge
 [[timing.port]]

@@ -1,14 +1,22 @@
 include = "signoff/vsc_lane.limits.toml"
 design = "designs/vsc_lane.json"
 
-# the flow's work folder, so that a second build can be judged beside the first
+# the flow's work folder, so that a second build can be judged beside the
+# first, and the flow variant: the routed lane (base) or its ECO (eco)
 [vars]
 work = "build/vsc_lane"
+variant = "eco"
 
 [files]
 synth = "$work/results/ihp-sg13g2/vsc_lane/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/vsc_lane/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/vsc_lane/base/6_final.gds"
+odb = "$work/results/ihp-sg13g2/vsc_lane/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/vsc_lane/$variant/6_final.gds"
+
+# the ECO only sizes cells and adds buffers, delay cells and diodes to the
+# routed lane, which keeps its pins and outline
+[frozen]
+start = "$work/results/ihp-sg13g2/vsc_lane/base/6_final.odb"
+keep = ["ports", "pins", "outline", "logic"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -1,6 +1,7 @@
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "vsc_lane"}]
-set results build/$level/results/ihp-sg13g2/$level/base
-set lane_results build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set results build/$level/results/ihp-sg13g2/$level/$variant
+set lane_results build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

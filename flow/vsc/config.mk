@@ -1,5 +1,5 @@
 REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-LANE_VIEWS = $(REPO)/build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
+LANE_VIEWS = $(REPO)/build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
 

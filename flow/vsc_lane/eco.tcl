@@ -1,0 +1,124 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(REPO_FLOW)/vsc_lane/eco_parasitics.tcl
+source $::env(REPO_FLOW)/vsc_lane/eco_netlist.tcl
+set start [clock seconds]
+
+# routed lane of the base variant beside this one
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set routed [file join [file dirname $::env(RESULTS_DIR)] base 6_final.odb]
+log_cmd read_db {*}[hier_options] $routed
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# constraints as after the tree
+set ::clock_tree_built 1
+source $::env(VSC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics
+# sign-off's own extraction is read when the sign-off run of this database
+# has left it, because it carries the corner scaling that sign-off judges by.
+# without it the flow's rules are extracted here, unscaled, for both corners.
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set from_signoff 1
+dict for {corner name} $corners {
+  if {![file exists $::env(ECO_PARASITICS)/$name.spef]} {
+    set from_signoff 0
+  }
+}
+file mkdir $::env(OBJECTS_DIR)
+if {$from_signoff} {
+  dict for {corner name} $corners {
+    eco_hierarchical_spef $::env(ECO_PARASITICS)/$name.spef $::env(OBJECTS_DIR)/eco_$corner.spef
+    log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+  }
+} else {
+  # extraction leaves wires that the detailed router refuses (DRT-1010), so
+  # it runs in a session of its own
+  set ::env(ECO_ROUTED) $routed
+  set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/eco_extracted.spef
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+    $::env(REPO_FLOW)/vsc_lane/eco_extract.tcl >@ stdout 2>@ stderr
+  dict for {corner name} $corners {
+    log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+utl::info FLW 920 "ECO parasitics from [expr {$from_signoff ? "sign-off in $::env(ECO_PARASITICS)" : "extraction with $::env(RCX_RULES)"}]"
+
+# starting point
+eco_report "before the ECO"
+
+# incremental session
+log_cmd remove_fillers
+set before [eco_snapshot $block]
+log_cmd global_route -start_incremental
+
+# electrical, then setup, then hold
+# 64 fF is the SRAM's Liberty limit on its outputs
+eco_buffer_macro_outputs 64e-15 $::env(CAP_MARGIN) sg13g2_buf_4
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+eco_report "after repair, changed nets estimated"
+
+# legalize only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before cells $name]
+      && [dict get $before cells $name] eq [eco_cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved
+set after [eco_snapshot $block]
+eco_count $before $after
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $before nets $name] && [dict get $before nets $name] eq [dict get $after nets $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 921 "$touched nets are routed again"
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed route, with antenna repair as in the flow
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+log_cmd detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "the ECO leaves unrouted nets"
+}
+
+# finishing
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 922 "ECO took [expr {([clock seconds] - $start) / 60}] minutes"
