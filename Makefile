@@ -19,17 +19,29 @@ lane-place:
 lane:
 	$(LANE_FLOW)
 
+# sign-off's extraction of the lane's own build, for its ECO
+.PHONY: lane-parasitics
+lane-parasitics:
+	signoff run signoff/vsc_lane.toml -D variant=base --only parasitics --out build/signoff/vsc_lane_base
+
 # timing and electrical ECO on the routed lane, written as the flow variant
-# eco beside it. run it after the lane's sign-off run, whose parasitics it
-# reads: on the flow's own extraction its repair fell 0.05 ns short of
-# sign-off at the slow corner.
+# eco beside it. run it after lane-parasitics: on the flow's own extraction
+# its repair fell 0.05 ns short of sign-off at the slow corner.
 .PHONY: lane-eco
-lane-eco: ECO_PARASITICS = build/signoff/vsc_lane/parasitics
+lane-eco: ECO_PARASITICS = build/signoff/vsc_lane_base/parasitics
 lane-eco:
 	$(LANE_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) RUN_SCRIPT=$(CURDIR)/flow/vsc_lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
-# one session for each corner, so that no view takes another corner's delays
+# one session for each corner, so that no view takes another corner's delays.
+# the top is built on the views of the lane's own build and signed off on the
+# ECO's.
+.PHONY: lane-views-base
+lane-views-base:
+	LEVEL=vsc_lane VARIANT=base CORNER=slow $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane VARIANT=base CORNER=fast $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc_lane VARIANT=base CORNER=typ $(OPENROAD) flow/common/views.tcl
+
 lane-views:
 	LEVEL=vsc_lane VARIANT=eco CORNER=slow $(OPENROAD) flow/common/views.tcl
 	LEVEL=vsc_lane VARIANT=eco CORNER=fast $(OPENROAD) flow/common/views.tcl
@@ -116,7 +128,7 @@ ci-early:
 	signoff run signoff/vsc.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/vsc_early
 
 # own checks on the routed levels and the sign-off runs' results
-.PHONY: flat-timing utilization ir-sum em-check scan-shift-final
+.PHONY: flat-timing utilization ir-sum em-check scan-shift-final channel-congestion
 
 flat-timing:
 	scripts/flat_timing.sh build/signoff/vsc_lane build/signoff/vsc
@@ -124,6 +136,9 @@ flat-timing:
 utilization:
 	LEVEL=vsc_lane ODB=$(LANE_FINAL)/6_final.odb $(OPENROAD) scripts/utilization.tcl
 	LEVEL=vsc ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/utilization.tcl
+
+channel-congestion:
+	python3 scripts/channel_congestion.py vsc
 
 ir-sum:
 	python3 scripts/ir_sum.py build/signoff/vsc_lane build/signoff/vsc
@@ -140,10 +155,10 @@ scan-shift-final:
 .PHONY: signoff
 signoff:
 	$(MAKE) lane
-	-signoff run signoff/vsc_lane.toml -D variant=base --out build/signoff/vsc_lane
+	$(MAKE) lane-views-base lane-parasitics
 	$(MAKE) lane-eco lane-views
 	$(MAKE) top
 	$(MAKE) handoff
 	-signoff run signoff/vsc_lane.toml --out build/signoff/vsc_lane
 	-signoff run signoff/vsc.toml --out build/signoff/vsc
-	$(MAKE) -k four-state scan-shift-final flat-timing utilization ir-sum em-check
+	$(MAKE) -k four-state scan-shift-final flat-timing utilization channel-congestion ir-sum em-check

@@ -1,5 +1,6 @@
 REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-LANE_VIEWS = $(REPO)/build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
+LANE_BASE = $(REPO)/build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
+LANE_FINAL = $(REPO)/build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
 
@@ -18,13 +19,17 @@ export VSC_FLOW = 1
 export REPO_FLOW = $(REPO)/flow
 
 # lane views, written one corner a session
+# the top is placed, its tree built and routed on the views of the lane's own
+# build, so that it need not wait for the lane's ECO. the ECO keeps the lane's
+# ports, pins and outline, so its LEF is the same, and the top streams the
+# ECO's GDS and is signed off on the ECO's views.
 # the SRAM views only let synthesis read the lane's sources, which it then
 # leaves as a black box.
-export ADDITIONAL_LEFS = $(wildcard $(LANE_VIEWS)/vsc_lane.lef)
-export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(wildcard $(LANE_VIEWS)/vsc_lane_slow.lib)
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(wildcard $(LANE_VIEWS)/vsc_lane_fast.lib)
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(wildcard $(LANE_VIEWS)/vsc_lane_typ.lib)
+export ADDITIONAL_LEFS = $(wildcard $(LANE_BASE)/vsc_lane.lef)
+export ADDITIONAL_GDS = $(LANE_FINAL)/6_final.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(wildcard $(LANE_BASE)/vsc_lane_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(wildcard $(LANE_BASE)/vsc_lane_fast.lib)
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(wildcard $(LANE_BASE)/vsc_lane_typ.lib)
 export CORNERS = slow fast
 
 # synthesis
