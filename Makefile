@@ -30,7 +30,7 @@ lane-parasitics:
 .PHONY: lane-eco
 lane-eco: ECO_PARASITICS = build/signoff/vsc_lane_base/parasitics
 lane-eco:
-	$(LANE_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) RUN_SCRIPT=$(CURDIR)/flow/vsc_lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(LANE_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_MACRO_OUTPUT_CAP=64e-15 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # one session for each corner, so that no view takes another corner's delays.

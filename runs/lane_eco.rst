@@ -2,7 +2,7 @@ Lane ECO on the second build
 ============================
 
 The second build (``lane_second_route.rst``) missed sign-off on setup and on
-the electrical limits. ``make lane-eco`` runs ``flow/vsc_lane/eco.tcl`` on the
+the electrical limits. ``make lane-eco`` runs ``flow/common/eco.tcl`` on the
 routed lane and writes the result as the flow variant ``eco`` beside ``base``
 in the same work folder, then runs the flow's final report and GDS for that
 variant. It was run on a copy of ``build/vsc_lane_c`` with 6 threads, and the

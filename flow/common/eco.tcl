@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(REPO_FLOW)/vsc_lane/eco_parasitics.tcl
-source $::env(REPO_FLOW)/vsc_lane/eco_netlist.tcl
+source $::env(REPO_FLOW)/common/eco_parasitics.tcl
+source $::env(REPO_FLOW)/common/eco_netlist.tcl
 set start [clock seconds]
 
-# routed lane of the base variant beside this one
+# routed database of the base variant beside this one
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set routed [file join [file dirname $::env(RESULTS_DIR)] base 6_final.odb]
 log_cmd read_db {*}[hier_options] $routed
@@ -39,7 +39,7 @@ if {$from_signoff} {
   set ::env(ECO_ROUTED) $routed
   set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/eco_extracted.spef
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
-    $::env(REPO_FLOW)/vsc_lane/eco_extract.tcl >@ stdout 2>@ stderr
+    $::env(REPO_FLOW)/common/eco_extract.tcl >@ stdout 2>@ stderr
   dict for {corner name} $corners {
     log_cmd read_spef -corner $corner $::env(ECO_SPEF)
   }
@@ -55,8 +55,11 @@ set before [eco_snapshot $block]
 log_cmd global_route -start_incremental
 
 # electrical, then setup, then hold
-# 64 fF is the SRAM's Liberty limit on its outputs
-eco_buffer_macro_outputs 64e-15 $::env(CAP_MARGIN) sg13g2_buf_4
+# ECO_MACRO_OUTPUT_CAP is the macros' Liberty limit on their outputs (64 fF
+# for the SRAM)
+if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)]} {
+  eco_buffer_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(CAP_MARGIN) sg13g2_buf_4
+}
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
