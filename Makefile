@@ -68,6 +68,16 @@ handoff: lane-views top-views
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_mbist.sdc $(HANDOFF)/$$level/; \
 	done
 
+# sign-off's extraction of the routed top, and the same ECO on it
+.PHONY: top-parasitics top-eco
+top-parasitics:
+	signoff run signoff/vsc.toml -D variant=base --only parasitics --out build/signoff/vsc_base
+
+top-eco: ECO_PARASITICS = build/signoff/vsc_base/parasitics
+top-eco:
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 top-place:
 	$(TOP_FLOW) place
 

@@ -28,6 +28,12 @@ top, 495.36 um spine      placement     not read     not read     not read   not
 top, 495.84 um spine      global route  +0.052       0.0          +0.05      37,481    not run    46.5% of spine        ``top_first_route.rst``
 lane, second build        GDS           -0.14        -0.45        met        0         0 router   51.5% of core         ``lane_second_route.rst``
 lane, second sign-off     sign-off      -0.791       -22.8        +0.067     n/a       drc pass   51.5% of core         ``lane_second_route.rst``
+top, layer adjustments    global route  not read     not read     not read   0         not run    clock-tree database   ``top_route.rst``
+top, full run 5           global route  +0.020       0.0          -0.055     0         not run    after repair          ``top_route.rst``
+top, full run 6           detailed rt.  +0.014       0.0          -0.029     0         658 router after repair          ``top_route.rst``
+top, full run 7           detailed rt.  +0.014       0.0          -0.029     0         0 router   after repair          ``top_route.rst``
+lane, ECO                 GDS           +0.51        0.0          met        n/a       0 router   51.8% of core         ``lane_eco.rst``
+lane, ECO sign-off        sign-off      +0.055       0.0          +0.147     n/a       drc pass   51.8% of core         ``lane_eco.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
 bench, run time           RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``bench_speed.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================

@@ -167,15 +167,34 @@ electrical, sign-off           pass                         pass
 Without the 1.12 factor the repair stops short of what sign-off sees at the
 slow corner, so ``make lane-eco`` must run after the lane's sign-off run.
 
-Not checked
------------
+Rebuild and whole sign-off
+--------------------------
 
-The ``drc`` group (6,370 s on the second build), ``lvs``, ``equiv``, ``rtl``,
-``gatesim``, ``structure``, ``crossings``, ``grid``, ``macros``, ``power``,
-``ir``, ``sdc``, ``constrained`` and ``exceptions`` were not run on the ECO
-database. The committed sign-off configuration names the ``base`` variant,
-so these figures come from a copy of it whose ``odb`` and ``gds`` entries name
-``eco``. The run without sign-off's parasitics was judged on ``slack`` and
-``electrical`` alone. ``make lane-eco`` has not been run on ``build/vsc_lane``.
-The committed script differs from the one of the main run only in the branch
-without sign-off's parasitics, which the second run used.
+The machine was replaced after these runs, so the lane was built again from
+commit 93b2bde: ``make lane`` (2,937 s, the same final report as the second
+build, ``worst slack max -0.14`` and ``tns max -0.45``), ``make
+lane-parasitics`` (sign-off's extraction alone, 86 s) and ``make lane-eco``,
+all at 8 threads. The ECO started from exactly the figures above
+(``worst slack max -0.791``, ``worst slack min 0.067``), buffered the same 19
+SRAM outputs, inserted 188 cells and resized 51, and its session took
+16 minutes::
+
+    [INFO FLW-0924] ECO cells: 188 inserted, 51 resized, 0 removed, 0 moved without resizing
+    [INFO FLW-0921] 497 nets are routed again
+    [INFO FLW-0922] ECO took 16 minutes
+
+``signoff run signoff/vsc_lane.toml --record`` then ran whole on the ECO
+database (``variant = "eco"``) and ended::
+
+    PASS  slack        54 of 54 items passed, 256 s
+    PASS  electrical   28 of 28 items passed, 234 s
+    PASS  frozen       4 of 4 items passed, 298 s
+    PASS  lvs          10 of 10 items passed, 909 s
+    OPEN  mutants      1 of 2 items passed, 1617 s
+    PASS  drc          3 of 3 items passed, 3442 s
+    SIGNOFF OPEN vsc_lane (not signed off): 28 passed; open: mutants; not applicable: rebuilt, levels, goals, faults, record
+
+with ``setup_slack_ns=0.055113``, ``hold_slack_ns=0.14716``,
+``cell_area_um2=7.392e+05`` and ``power_mw=49.142``, the figures of the copy
+above. Every group but ``mutants`` passes. The mutants figure (24 of 30) is
+the one in ``signoff/pending``.
