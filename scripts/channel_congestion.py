@@ -178,9 +178,10 @@ def read_guides(path, design, signal_layers, grid, masks):
 
     def finish(boxes):
         inside = [False] * len(masks)
-        for layer, indices in boxes.items():
+        for (layer, crossing), indices in boxes.items():
             unique = np.unique(np.concatenate(indices))
-            demand[layer][unique] += 1
+            if crossing:
+                demand[layer][unique] += 1
             for index, mask in enumerate(masks):
                 inside[index] = inside[index] or bool(mask[unique].any())
         for index, flag in enumerate(inside):
@@ -216,7 +217,13 @@ def read_guides(path, design, signal_layers, grid, masks):
                 first_y, last_y = span(y_edges, y1, y2)
                 indices = (np.arange(first_y, last_y + 1)[:, None] * columns
                            + np.arange(first_x, last_x + 1)[None, :]).ravel()
-                boxes.setdefault(layer, []).append(indices)
+                # a guide that stays inside one gcell along the layer's direction
+                # is a pin access or a via, and takes no track across the gcell
+                if design["directions"][layer] == "HORIZONTAL":
+                    crossing = last_x > first_x
+                else:
+                    crossing = last_y > first_y
+                boxes.setdefault((layer, crossing), []).append(indices)
             elif net is None:
                 if len(words) != 1 or words[0] in ("(", ")"):
                     raise Failure(f"{origin}: expected a net name, found {line.strip()[:80]}")
@@ -501,9 +508,18 @@ def main():
     lanes, channels, skipped = find_channels(design)
     masks = []
     for channel in channels:
+        # a gcell belongs to the channel when its centre lies inside it, so
+        # that the gcells at the mouth that lie mostly in the spine or over a
+        # lane are not judged as channel
         box = channel["box"]
-        first_x, last_x = span(grid[0], box[0], box[2])
-        first_y, last_y = span(grid[1], box[1], box[3])
+        x_centres = (grid[0][:-1] + grid[0][1:]) / 2
+        y_centres = (grid[1][:-1] + grid[1][1:]) / 2
+        inside_x = np.nonzero((x_centres > box[0]) & (x_centres < box[2]))[0]
+        inside_y = np.nonzero((y_centres > box[1]) & (y_centres < box[3]))[0]
+        if len(inside_x) == 0 or len(inside_y) == 0:
+            raise Failure(f"channel {channel['name']} holds no gcell centre")
+        first_x, last_x = int(inside_x[0]), int(inside_x[-1])
+        first_y, last_y = int(inside_y[0]), int(inside_y[-1])
         channel["gcells"] = (first_x, last_x, first_y, last_y)
         channel["cells"] = (np.arange(first_y, last_y + 1)[:, None] * columns
                             + np.arange(first_x, last_x + 1)[None, :]).ravel()
@@ -517,8 +533,8 @@ def main():
     router = router_maps(design, signal_layers, columns, rows)
     router_ratios = {layer: ratios(*router[layer]) for layer in signal_layers} if router else None
     report(f"{net_count} nets in the guide")
-    report("demand counts the nets whose guide covers a gcell on the layer, and capacity is the layer's "
-           "tracks in the gcell less the adjustment")
+    report("demand counts the nets whose guide runs through a gcell along the layer's direction, and "
+           "capacity is the layer's tracks in the gcell less the adjustment")
     report("the router's own usage over capacity (with blockages) is shown beside it and is not judged"
            if router else "the database holds no router capacity, so the router's own figures are not shown")
     report()
