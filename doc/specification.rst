@@ -488,10 +488,14 @@ failing test as a pass. The result now resets with the crossings' core half
 (``rtl/vsc_bist_sequencer.sv``).
 
 The top's width is not settled by utilization alone. Its global route
-overflowed in a 380.64 um spine and again in the 495.84 um spine, with the
-congestion at mid-height, where the top's logic and all vertical traffic
-between the lane pairs meet (review finding R12). The spine's width will be
-set from the routed top, and until then the 472.80 um above is a lower bound.
+overflowed in a 380.64 um spine and, with region adjustments that took tracks
+away instead of giving them back, in the 495.84 um spine (review finding R12).
+With layer adjustments alone the 495.84 um spine routed globally with no
+overflow and in detail with no violation (``runs/top_route.rst``), at 46.5%
+after its clock tree. The builds keep that spine and the lane outline of
+1,390.56 x 1,806.84 um. The outline at the targets above (spine 472.80 um,
+lane 1,780.38 um high) has not been built, and a narrower spine has not been
+routed.
 
 Spine width
 ~~~~~~~~~~~

@@ -32,6 +32,7 @@ top, layer adjustments    global route  not read     not read     not read   0  
 top, full run 5           global route  +0.020       0.0          -0.055     0         not run    after repair          ``top_route.rst``
 top, full run 6           detailed rt.  +0.014       0.0          -0.029     0         658 router after repair          ``top_route.rst``
 top, full run 7           detailed rt.  +0.014       0.0          -0.029     0         0 router   after repair          ``top_route.rst``
+top, rebuild (run 8)      GDS           -0.66        -36.42       12 misses  0         0 router   after repair          ``top_route.rst``
 lane, ECO                 GDS           +0.51        0.0          met        n/a       0 router   51.8% of core         ``lane_eco.rst``
 lane, ECO sign-off        sign-off      +0.055       0.0          +0.147     n/a       drc pass   51.8% of core         ``lane_eco.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
@@ -59,7 +60,7 @@ its 90 failing setup endpoints, and its hold the fast corner's.
 ``signoff.csv`` is written by ``signoff run ... --record`` (the second lane
 sign-off) and holds the figures that later runs are compared with.
 
-Pictures: ``vsc_lane_route.png`` (the first routed lane), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
+Pictures: ``vsc_route.png`` (the routed top of run 8, lanes drawn from their abstract), ``vsc_congestion.png`` (global-route demand over capacity of the same run by layer, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the first routed lane), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,
 the spine and the top's TopMetal2 straps; the lanes are drawn from their
 abstract, which has no cells). Both were drawn by ``scripts/layout_picture.py``

@@ -11,12 +11,6 @@ synth = "build/vsc/results/ihp-sg13g2/vsc/base/1_2_yosys.v"
 odb = "build/vsc/results/ihp-sg13g2/vsc/$variant/6_final.odb"
 gds = "build/vsc/results/ihp-sg13g2/vsc/$variant/6_final.gds"
 
-# the ECO only sizes cells and adds buffers, delay cells and diodes to the
-# routed top, which keeps its pins and outline
-[frozen]
-start = "build/vsc/results/ihp-sg13g2/vsc/base/6_final.odb"
-keep = ["ports", "pins", "outline", "logic"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 

@@ -14,11 +14,12 @@ holding a sliding window of four elevation slices in four two-port
 The routed lane of the first pass: SRAM strips on the north and south edges,
 the logic channel between them, pins on the east (spine-facing) edge.
 
-**The design is not signed off.** The lane has been built to GDS twice and
-`signoff run` has been run whole on both builds. On the second (the frozen
-RTL) every check passes but slack (setup -0.791 ns), electrical and mutants,
-which stand in `signoff/pending`. The top's global route overflowed in both
-spines tried, so the top has no detailed route, GDS or sign-off run.
+**The design is not signed off.** The lane's ECO database (`make lane-eco`
+on the frozen RTL's build) passes every group of a whole `signoff run` but
+mutants (24 of 30, `runs/lane_eco.rst`), so its verdict is SIGNOFF OPEN. The
+top routes globally with no overflow in the 495.84 um spine, and its detailed
+route reaches no violation (`runs/top_route.rst`); the state of its final
+database and sign-off is given in that record and in `signoff/pending`.
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
 Every figure below names the run behind it; the records are in `runs/`.
 
@@ -30,8 +31,8 @@ Every figure below names the run behind it; the records are in `runs/`.
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.00 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` |
 | Placed setup, slow corner | within about 5% of the period | lane -0.46 ns (26fc9f0), top -0.22 ns | `runs/rtl_timing_pass.rst` |
-| Setup, slow corner with 5% OCV | closed in every mode | lane -1.13 ns (first build) and -0.791 ns (second build, 69 endpoints) in func and mbist, walker operand select; top not routed | `runs/lane_first_route.rst`, `runs/lane_second_route.rst` |
-| Hold, every corner | closed | lane -0.072 ns at fast in the first build (60 SRAM address pins), met at every corner in the second (+0.068 ns at fast) | same |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build); top: see below | `runs/lane_eco.rst` |
+| Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top: see below | `runs/lane_eco.rst` |
 | Routing | no violation | lane: 0 router violations, routing and lvs pass; top: global route overflowed (spine) | `runs/lane_first_route.rst`, `runs/top_first_route.rst` |
 | Utilization, lane | 53% | 49.7% (first build), 51.5% (second build, frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
 | Utilization, top logic region | 50% | 66.9% after the clock tree in a 380.64 um spine, 46.5% in a 495.84 um spine; 50% calls for 472.80 um, but both spines overflowed in global route | `runs/top_first_route.rst` |
@@ -42,7 +43,7 @@ Every figure below names the run behind it; the records are in `runs/`.
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,719 logic cells, 4,916 flops at `WEIGHT_BITS` = 6 (frozen RTL) | `make synth-count` |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,031 logic cells, 6,738 flops | `make synth-count` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, lane sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), control 20 of 20; lane 24 of 30 (80%), control 17 of 20 | `make ci-top`, `runs/lane_second_route.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), control 20 of 20 (passes); lane 24 of 30 (80%), control 17 of 20; no lane survivor changes what the top's ports show (`signoff/pending`) | top `--only` run of this commit, lane sign-off |
 
 What is open stands in `signoff/pending`, one row per miss, with its figure.
 The top's four surviving mutants were studied against an unmutated copy at
