@@ -250,8 +250,10 @@ def trace(modules, module, connectivity, start):
             net = connectivity.pin_nets[(instance, f"scan_out[{inner['end']}]")]
 
 
-def netlist_from_database(database, work):
-    netlist = os.path.join(work, os.path.basename(database)[:-4] + ".v")
+# the top and its blocks are all 6_final.odb, so each netlist gets its place
+# in the argument list as a prefix
+def netlist_from_database(database, work, index):
+    netlist = os.path.join(work, f"{index}_{os.path.basename(database)[:-4]}.v")
     script = os.path.join(work, "write_netlist.tcl")
     with open(script, "w") as handle:
         handle.write(f"read_db {os.path.abspath(database)}\nwrite_verilog {os.path.abspath(netlist)}\n")
@@ -315,10 +317,10 @@ def main():
 
     # netlists
     netlists = []
-    for path in [arguments.netlist] + arguments.blocks:
+    for index, path in enumerate([arguments.netlist] + arguments.blocks):
         if not os.path.exists(path):
             fail(f"{path} does not exist")
-        netlists.append(netlist_from_database(path, work) if path.endswith(".odb") else path)
+        netlists.append(netlist_from_database(path, work, index) if path.endswith(".odb") else path)
     modules = {}
     for path in netlists:
         parse_netlist(path, modules)

@@ -29,21 +29,78 @@ proc ports {pattern} {
 # position, which place_pin refuses, so the shapes are drawn directly, at the
 # layers' minimum width of 0.2 um, since on neighbouring tracks a wider pin
 # leaves less than the minimum spacing.
+# supply shapes within 2 um of an edge that can touch a pin, vias and wires
+# on the pins' layers, as {low high} spans along it. a pin under a strap's via
+# stack shorts to it, and the router does not see that.
+proc supply_spans {edge layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(2.0 * $dbu)}]
+  set clearance [expr {round(0.5 * $dbu)}]
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] ni $layers} {
+          continue
+        }
+        switch $edge {
+          south {set near [expr {[$box yMin] < [$die yMin] + $reach}]}
+          north {set near [expr {[$box yMax] > [$die yMax] - $reach}]}
+          west {set near [expr {[$box xMin] < [$die xMin] + $reach}]}
+          east {set near [expr {[$box xMax] > [$die xMax] - $reach}]}
+        }
+        if {!$near} {
+          continue
+        }
+        if {$edge in {south north}} {
+          lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        } else {
+          lappend spans [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
 proc place_group {names edge layers low high pitch} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set length [expr {round(1.0 * $dbu)}]
   set half_width [expr {round(0.10 * $dbu)}]
+  set spans [supply_spans $edge $layers]
+
+  # free slots along the span, clear of the supply shapes
+  set free {}
+  set first [expr {int(ceil($low / $pitch))}]
+  set last [expr {int(floor($high / $pitch))}]
+  for {set slot $first} {$slot <= $last} {incr slot} {
+    set position [expr {round($slot * $pitch * $dbu)}]
+    set clear 1
+    foreach span $spans {
+      if {$position + $half_width > [lindex $span 0] && $position - $half_width < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $position
+    }
+  }
   set slots [expr {([llength $names] + [llength $layers] - 1) / [llength $layers]}]
-  set start [expr {$low + ($high - $low - ($slots - 1) * $pitch) / 2}]
-  set start [expr {round($start / $pitch) * $pitch}]
-  if {$start < $low} {
+  if {$slots > [llength $free]} {
     utl::error FLW 912 "[llength $names] pins do not fit between $low and $high"
   }
+  set offset [expr {([llength $free] - $slots) / 2}]
   set index 0
   foreach name $names {
-    set position [expr {round(($start + ($index / [llength $layers]) * $pitch) * $dbu)}]
+    set position [lindex $free [expr {$offset + $index / [llength $layers]}]]
     set layer [[ord::get_db_tech] findLayer [lindex $layers [expr {$index % [llength $layers]}]]]
     switch $edge {
       west {set box [list [$die xMin] [expr {$position - $half_width}] [expr {[$die xMin] + $length}] [expr {$position + $half_width}]]}

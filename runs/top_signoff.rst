@@ -1,0 +1,93 @@
+First top sign-off
+==================
+
+The top of run 8 (``top_route.rst``) was judged by ``signoff run
+signoff/vsc.toml`` in three runs at commit 681a0aa, all on the lanes' ECO
+views and GDS: the RTL groups (``--only lock,design,bench,coverage,mutants,size``),
+every layout and timing group but ``drc`` (``--out build/signoff/vsc``,
+1,101 s), and ``bench,goals,frozen`` together, since ``goals`` reads the
+bench's figure. ``drc`` was not run on the top. A run of the lane's own DRC
+took 3,442 s, and the top's GDS holds four lanes and the spine.
+
+=============== ======= =====================================================
+Group           Verdict Figure
+=============== ======= =====================================================
+lock, design    pass
+bench, goals    pass    400 Mvoxel/s sustained, 300.2 MB/s accepted
+coverage        pass
+mutants         pass    26 of 30, control 20 of 20
+size            pass
+structure       pass
+equiv           pass
+rtl             pass
+gatesim         pass    22 of 22 runs
+crossings       pass    13 of 13 items
+placement       pass
+macros, grid    pass
+parasitics      pass
+corners         pass
+sdc             pass
+constrained     pass
+exceptions      pass
+power           pass    240.5 mW at the typical corner over the peak window
+slack           fail    setup -1.538 ns (func, slow), shift hold -1.193 ns
+electrical      fail    slew on 280 pins, capacitance on 291 (slow)
+clocks          fail    clock slew 249.1 ps at 10 pins (typical, 150 allowed)
+routing         fail    4 shorts of scan inputs to a VSS via stack
+lvs             fail    the same short, VSS with scan_in[10] and [11]
+antenna         fail    one net at ratio 240.09 (limit 200)
+ir              fail    VSS 0.838% against the top's 0.8%
+levels          open    the lane's own run is OPEN (mutants)
+drc             not run
+=============== ======= =====================================================
+
+The tool's lines for the failing groups::
+
+    fail setup/func/slow_1p08V_125C: -1.5376 ns (at least 0), u_merger/held_select[2]$_DFF_PN0_/Q to u_merger/u_output_fifo/u_fifo/g_entry[7].stored[18]$_DFF_P_/D; 128 of 15017 endpoints miss, by 72.84 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.095809 ns (at least 0), u_regs/bist_fail[2]$_DFFE_PN0P_/Q to u_regs/bist_fail[16]$_DFFE_PN0P_/SCD; 12 of 14666 endpoints miss, by 0.5831 ns in all
+    fail recovery/shift/slow_1p08V_125C: -1.3141 ns (at least 0), fabric_rst_n to u_regs/bounds[14]$_DFFE_PN1P_/RESET_B; 250 of 1336 endpoints miss, by 124.6 ns in all
+    fail hold/shift/slow_1p08V_125C: -1.1931 ns (at least 0), u_input_fifo/u_fifo/write_gray[0]$_DFF_PN0_/Q to u_input_fifo/u_fifo/u_write_gray_sync/stage1[0]$_DFF_PN0_/D; 392 of 15007 endpoints miss, by 315.6 ns in all
+    fail capacitance/func/slow_1p08V_125C: 291 pins over; worst u_regs/cfg_base[31]$_DFF_PN0_/Q 867.3 fF (at most 600), u_regs/cfg_pitch[14]$_DFF_PN0_/Q 828.6 fF (at most 600)
+    fail shorts: 4 shorts: VSS to scan_in[10] on Metal2 at 1775.990 0.048 um, VSS to scan_in[12] on Metal2 at 1777.980 0.048 um, ...
+    fail drop/VSS: 0.83842 % (at most 0.8), 10.1 mV at clkbuf_4_15_0_u_input_fifo/u_fifo/g_entry[2].entry_clk (1580.4, 2305.41)
+
+Diagnosis
+---------
+
+The flow's repair at global route met setup (+0.025 ns) on the flow's own
+constraints, but the route, the 152 diodes of the antenna rounds and
+sign-off's extraction took the configuration registers' long nets (about
+830 fF on ``cfg_base`` and ``cfg_pitch``, which run to all four lanes) and the
+fabric reset tree past their limits. The flow's constraints leave both scan
+pins free and cut hold between the two clocks, so it never saw the shift
+mode, where the tester gives both clocks in phase and the two trees, balanced
+separately, are about 1.2 ns apart at the Gray pointers' synchronizers.
+
+The shorts are four scan inputs that ``flow/vsc/pins.tcl`` drew under the
+via stack of a TopMetal1 VSS strap at the south edge. The detailed router
+does not check a pin against a special net. ``pins.tcl`` now places each pin
+group only on slots clear of the supply vias and of supply wires on its
+layers within 2 um of the edge. In a session on the floorplan database of
+run 8, the new placement put none of the 800 pin shapes on a supply shape,
+where the old one had four. The top has not been rebuilt with it.
+
+Own checks
+----------
+
+============================= ========== ============================================================
+Check                         Verdict    Figure
+============================= ========== ============================================================
+``make utilization``          pass       lane 51.76% (53% target), top logic region 48.23% (50%)
+``make four-state``           pass       199 cycles of control outputs checked
+``make ir-sum``               pass       VDD 0.846%, VSS 1.094% of 1.2 V at 1.25 times the analysed power (2% allowed)
+``make em-check``             pass       worst strap at 46.1% of its DC limit at 1.25 times (70% allowed)
+``make flat-timing``          fail       func setup -1.677 ns (slow), hold -0.113 ns (fast); shift hold -1.253 ns
+``make channel-congestion``   fail       seven channel-end gcells up to 22% over by the guides, none by the router
+``make scan-shift-final``     not ended lane: 3 chains of 1,621 flops pass; the top's 18 chains (26,194 flops) were still in simulation
+============================= ========== ============================================================
+
+Flat timing reads both netlists and each level's sign-off SPEF, one session a
+mode and corner. Hold inside the lanes stays met there, 27 to 42 ps below
+the lane's own run (+0.120 ns at the fast corner). The IR sum adds the lane's
+worst drop (VDD 0.845 mV, VSS 0.403 mV) to the top's (7.28 and 10.1 mV) and
+scales by 1.25.

@@ -9,17 +9,22 @@ a top level `vsc` with four copies of the hardened partition `vsc_lane`, each
 holding a sliding window of four elevation slices in four two-port
 1024 x 32 SRAMs.
 
-![Lane after routing](runs/vsc_lane_route.png)
+![Top after routing](runs/vsc_route.png)
 
-The routed lane of the first pass: SRAM strips on the north and south edges,
-the logic channel between them, pins on the east (spine-facing) edge.
+The routed top (run 8): the spine between the lane columns, the channels
+between the lanes at mid-height and the TopMetal2 straps over the lanes,
+which are drawn from their abstract. `runs/vsc_lane_route.png` shows a routed
+lane.
 
 **The design is not signed off.** The lane's ECO database (`make lane-eco`
 on the frozen RTL's build) passes every group of a whole `signoff run` but
 mutants (24 of 30, `runs/lane_eco.rst`), so its verdict is SIGNOFF OPEN. The
-top routes globally with no overflow in the 495.84 um spine, and its detailed
-route reaches no violation (`runs/top_route.rst`); the state of its final
-database and sign-off is given in that record and in `signoff/pending`.
+top routes globally with no overflow in the 495.84 um spine, its detailed
+route reaches no router violation, and it has a GDS with the lanes merged
+(`runs/top_route.rst`). Its sign-off, run on every group but drc, fails on
+slack, electrical, clocks, routing, lvs, antenna and ir
+(`runs/top_signoff.rst`), and each miss stands in `signoff/pending` with its
+figure. The top's DRC has not been run.
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
 Every figure below names the run behind it; the records are in `runs/`.
 
@@ -31,15 +36,15 @@ Every figure below names the run behind it; the records are in `runs/`.
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.00 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` |
 | Placed setup, slow corner | within about 5% of the period | lane -0.46 ns (26fc9f0), top -0.22 ns | `runs/rtl_timing_pass.rst` |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build); top: see below | `runs/lane_eco.rst` |
-| Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top: see below | `runs/lane_eco.rst` |
-| Routing | no violation | lane: 0 router violations, routing and lvs pass; top: global route overflowed (spine) | `runs/lane_first_route.rst`, `runs/top_first_route.rst` |
-| Utilization, lane | 53% | 49.7% (first build), 51.5% (second build, frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
-| Utilization, top logic region | 50% | 66.9% after the clock tree in a 380.64 um spine, 46.5% in a 495.84 um spine; 50% calls for 472.80 um, but both spines overflowed in global route | `runs/top_first_route.rst` |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build); top -1.538 ns in func and mbist (128 endpoints), flat across the hierarchy -1.677 ns | `runs/lane_eco.rst`, `runs/top_signoff.rst` |
+| Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top -0.096 ns at fast in func (12 endpoints) and -1.193 ns in shift between the two clock trees (392 endpoints) | `runs/lane_eco.rst`, `runs/top_signoff.rst` |
+| Routing | no violation | lane: 0 router violations, routing, lvs and drc pass; top: no global-route overflow and 0 router violations, but 4 shorts of scan inputs to a supply via stack (routing and lvs fail), one antenna net, drc not run | `runs/lane_eco.rst`, `runs/top_route.rst`, `runs/top_signoff.rst` |
+| Utilization, lane | 53% | 51.76% (ECO database of the frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
+| Utilization, top logic region | 50% | 48.23% of the 495.84 um spine less the band, routed (run 8); 50% calls for 472.80 um, not built | `make utilization`, `runs/top_route.rst` |
 | Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
 | Scan chains | at most 2,000 flops | lane 3 chains of 1,605 (4,815 scan flops, first routed lane) | placement log, floorplan check |
-| Static IR drop | at most 2% per rail at 1.25 times peak | lane 0.056% (0.67 mV) at its 48.9 mW over the peak window, first build's sign-off; the sum with the top is not measured until the top is routed | `runs/lane_first_route.rst`, `make ir-sum` |
-| Current density | under 70% of the LEF limit at 1.25 times peak | not measured until the top is routed | `make em-check` |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.846% and VSS 1.094%, the sum of both levels' worst drops at 1.25 times the peak window's power (lane 49.1 mW, top 240.5 mW); the top's own VSS drop of 0.838% misses the top's 0.8% share | `make ir-sum`, `runs/top_signoff.rst` |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 46.1% (Metal1 VSS rail in the spine) | `make em-check`, `runs/top_signoff.rst` |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,719 logic cells, 4,916 flops at `WEIGHT_BITS` = 6 (frozen RTL) | `make synth-count` |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,031 logic cells, 6,738 flops | `make synth-count` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, lane sign-off |
@@ -67,10 +72,12 @@ NumPy.
 |---|---|
 | `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check and the four-state simulation |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
-| `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF |
+| `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`) |
+| `make top-parasitics`, `make top-eco` | the same on the routed top (not yet run through to a signed-off result) |
+| `make lane-views-base`, `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF; the top is built on the lane's base views and signed off on the ECO's |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check |
-| `make flat-timing`, `make utilization`, `make ir-sum`, `make em-check` | own checks on the routed levels and the sign-off results |
+| `make flat-timing`, `make utilization`, `make ir-sum`, `make em-check`, `make channel-congestion` | own checks on the routed levels and the sign-off results |
 | `make top-place`, `make top` | top flow to placement, or to the end |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, chains, layers, supplies |
 | `make four-state` | four-state reset simulation of the RTL in Icarus |
