@@ -83,7 +83,7 @@ Check                         Verdict    Figure
 ``make em-check``             pass       worst strap at 46.1% of its DC limit at 1.25 times (70% allowed)
 ``make flat-timing``          fail       func setup -1.677 ns (slow), hold -0.113 ns (fast); shift hold -1.253 ns
 ``make channel-congestion``   fail       seven channel-end gcells up to 22% over by the guides, none by the router
-``make scan-shift-final``     not ended lane: 3 chains of 1,621 flops pass; the top's 18 chains (26,194 flops) were still in simulation
+``make scan-shift-final``     not ended  lane: 3 chains of 1,621 flops pass; the top's 18 chains (26,194 flops) were still in simulation
 ============================= ========== ============================================================
 
 Flat timing reads both netlists and each level's sign-off SPEF, one session a
