@@ -83,11 +83,33 @@ Check                         Verdict    Figure
 ``make em-check``             pass       worst strap at 46.1% of its DC limit at 1.25 times (70% allowed)
 ``make flat-timing``          fail       func setup -1.677 ns (slow), hold -0.113 ns (fast); shift hold -1.253 ns
 ``make channel-congestion``   fail       seven channel-end gcells up to 22% over by the guides, none by the router
-``make scan-shift-final``     not ended  lane: 3 chains of 1,621 flops pass; the top's 18 chains (26,194 flops) were still in simulation
+``make scan-shift-final``     pass       lane 3 chains of 1,621; top 18 chains, 12 of 1,621 in the lanes and 6 of 852 to 1,260, no mismatch
 ============================= ========== ============================================================
 
 Flat timing reads both netlists and each level's sign-off SPEF, one session a
 mode and corner. Hold inside the lanes stays met there, 27 to 42 ps below
 the lane's own run (+0.120 ns at the fast corner). The IR sum adds the lane's
 worst drop (VDD 0.845 mV, VSS 0.403 mV) to the top's (7.28 and 10.1 mV) and
-scales by 1.25.
+scales by 1.25. The shift simulation of the top runs the routed top's netlist
+with the lane ECO's netlist in each lane, 26,194 flops, for 3,306 shift
+cycles, and took 1,111 s in Icarus.
+
+Next
+----
+
+The ECO stage was started on this database (``make top-parasitics`` and
+``make top-eco``). Before its changes it read sign-off's figures exactly
+(``worst slack max -1.538``, ``worst slack min -0.096``), and after repair, on
+estimated parasitics for the changed nets, ``worst slack max 0.030`` and
+``worst slack min 0.050`` with 448 cells inserted and 108 resized. The slews
+on ``u_regs/u_start_sync`` and ``u_snapshot_gate`` (3.78 ns) were left, and
+the ECO reads only the functional constraints, so it cannot see the shift
+mode's hold between the trees. Its detailed route had not finished when this
+record was written, and no sign-off group has been run on it.
+
+The top's flow repairs without the capacitance and slew margins that the lane
+uses (20% each, for sign-off's 1.12 capacitance factor at the slow corner),
+with 0.05 ns of hold margin against the lane's 0.15 ns, and with the
+crossings' hold cut in every mode. Those settings, a shift-mode hold repair
+between the two trees, and the pin placement above are the inputs of the
+next top build.

@@ -42,7 +42,7 @@ Every figure below names the run behind it; the records are in `runs/`.
 | Utilization, lane | 53% | 51.76% (ECO database of the frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
 | Utilization, top logic region | 50% | 48.23% of the 495.84 um spine less the band, routed (run 8); 50% calls for 472.80 um, not built | `make utilization`, `runs/top_route.rst` |
 | Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
-| Scan chains | at most 2,000 flops | lane 3 chains of 1,605 (4,815 scan flops, first routed lane) | placement log, floorplan check |
+| Scan chains | at most 2,000 flops | lane 3 chains of 1,621 (4,863 flops); top 18 chains, the lanes' 12 and 6 of its own (852 to 1,260), 26,194 flops, all shift without mismatch | `make scan-shift-final`, `runs/top_signoff.rst` |
 | Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.846% and VSS 1.094%, the sum of both levels' worst drops at 1.25 times the peak window's power (lane 49.1 mW, top 240.5 mW); the top's own VSS drop of 0.838% misses the top's 0.8% share | `make ir-sum`, `runs/top_signoff.rst` |
 | Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 46.1% (Metal1 VSS rail in the spine) | `make em-check`, `runs/top_signoff.rst` |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,719 logic cells, 4,916 flops at `WEIGHT_BITS` = 6 (frozen RTL) | `make synth-count` |
