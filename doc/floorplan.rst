@@ -211,8 +211,8 @@ vias. The two logic strips of 207.84 um (433 sites) on either side hold the top'
 spine was 380.64 um wide in the first pass, whose global route overflowed
 (``runs/top_first_route.rst``), and was widened to the width that the 50%
 target calls for at the measured cell area, rounded up so that each strip
-is a whole number of sites. It routes with no overflow and no detailed-route
-violation (``runs/top_route.rst``).
+is a whole number of sites. It routes with no global-route overflow and no
+detailed-route violation by the router's count (``runs/top_route.rst``).
 The channels hold no rows, so they carry only wires.
 
 .. list-table::

@@ -491,8 +491,8 @@ The top's width is not settled by utilization alone. Its global route
 overflowed in a 380.64 um spine and, with region adjustments that took tracks
 away instead of giving them back, in the 495.84 um spine (review finding R12).
 With layer adjustments alone the 495.84 um spine routed globally with no
-overflow and in detail with no violation (``runs/top_route.rst``), at 46.5%
-after its clock tree. The builds keep that spine and the lane outline of
+overflow and in detail with no router violation (``runs/top_route.rst``), at
+48.2% after routing. The builds keep that spine and the lane outline of
 1,390.56 x 1,806.84 um. The outline at the targets above (spine 472.80 um,
 lane 1,780.38 um high) has not been built, and a narrower spine has not been
 routed.
