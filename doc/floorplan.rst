@@ -284,11 +284,39 @@ the lower values hold for the whole of both layers.
      - 190
      - 54%
 
+The global route of the routed top (``runs/top_route.rst``, run 8) was mapped
+by ``make channel-congestion``, which counts the nets whose route guide runs
+through a gcell along each layer against that gcell's tracks after the
+adjustment (``runs/vsc_congestion.png``). Both channels stay under capacity
+on average and seven gcells are over by this count, while the router's own
+map has no gcell over in either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Channel
+     - Nets
+     - Metal3 mean
+     - Metal5 mean
+     - Gcells over, by the guides
+   * - west
+     - 145
+     - 0.85
+     - 0.78
+     - 2 on Metal2 at the die edge (up to 1.22), 2 on Metal3 (15 nets for 14.45 tracks)
+   * - east
+     - 115
+     - 0.69
+     - 0.48
+     - 2 on Metal3 at the mouth (1.04), 1 on Metal4 at the die edge (1.12)
+
 Pins
 ~~~~
 
 ``flow/vsc/pins.tcl`` places the top's pins in groups, each centred in its
-span. Horizontal edges use Metal2 and Metal4, the east and west edges Metal3
+span on the slots that no supply via or supply wire on the pins' layers
+touches within 2 um of the edge. Horizontal edges use Metal2 and Metal4, the east and west edges Metal3
 and Metal5, and each position takes one pin on each layer.
 
 .. list-table::
