@@ -94,6 +94,15 @@ scales by 1.25. The shift simulation of the top runs the routed top's netlist
 with the lane ECO's netlist in each lane, 26,194 flops, for 3,306 shift
 cycles, and took 1,111 s in Icarus.
 
+Hand-off views
+--------------
+
+``make handoff`` then ran on both levels (exit 0). It wrote, for each, the
+GDS, the LEF, the netlist, the SPEF, the three mode SDCs and a Liberty view
+for each corner, each corner in an openroad session of its own. The top's
+views are a 3,276.96 x 3,653.58 um LEF macro and Liberty with 802 pin
+groups. They come from a top that is not signed off.
+
 Next
 ----
 
@@ -105,7 +114,8 @@ estimated parasitics for the changed nets, ``worst slack max 0.030`` and
 on ``u_regs/u_start_sync`` and ``u_snapshot_gate`` (3.78 ns) were left, and
 the ECO reads only the functional constraints, so it cannot see the shift
 mode's hold between the trees. Its detailed route had not finished when this
-record was written, and no sign-off group has been run on it.
+record was written. Its first iteration ended at 73,899 violations, against
+31,397 in the top's own detailed route. No sign-off group has been run on it.
 
 The top's flow repairs without the capacitance and slew margins that the lane
 uses (20% each, for sign-off's 1.12 capacitance factor at the slow corner),
