@@ -32,7 +32,8 @@ top, layer adjustments    global route  not read     not read     not read   0  
 top, full run 5           global route  +0.020       0.0          -0.055     0         not run    after repair          ``top_route.rst``
 top, full run 6           detailed rt.  +0.014       0.0          -0.029     0         658 router after repair          ``top_route.rst``
 top, full run 7           detailed rt.  +0.014       0.0          -0.029     0         0 router   after repair          ``top_route.rst``
-top, rebuild (run 8)      GDS           -0.66        -36.42       12 misses  0         0 router   after repair          ``top_route.rst``
+top, rebuild (run 8)      GDS           -0.66        -36.42       12 misses  0         0 router   48.2% of spine        ``top_route.rst``
+top, first sign-off       sign-off      -1.538       -72.84       -1.193     n/a       not run    48.2% of spine        ``top_signoff.rst``
 lane, ECO                 GDS           +0.51        0.0          met        n/a       0 router   51.8% of core         ``lane_eco.rst``
 lane, ECO sign-off        sign-off      +0.055       0.0          +0.147     n/a       drc pass   51.8% of core         ``lane_eco.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
@@ -55,7 +56,9 @@ estimate (73 of about 49,000 tiles). The top's overflow figure is the total
 of the router's congestion report at its fifteenth extra iteration. The DRC
 count of a routed run is the detailed router's final count; "drc pass" is
 sign-off's drc check on the GDS. The first lane sign-off's TNS is the sum of
-its 90 failing setup endpoints, and its hold the fast corner's.
+its 90 failing setup endpoints, and its hold the fast corner's. The top's first
+sign-off gives the sum over its 128 failing setup endpoints in func, and its
+worst hold of any mode, which is in shift at the slow corner.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` (the second lane
 sign-off) and holds the figures that later runs are compared with.
