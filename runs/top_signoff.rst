@@ -2,12 +2,15 @@ First top sign-off
 ==================
 
 The top of run 8 (``top_route.rst``) was judged by ``signoff run
-signoff/vsc.toml`` in three runs at commit 681a0aa, all on the lanes' ECO
+signoff/vsc.toml`` in four runs on the same databases, all on the lanes' ECO
 views and GDS: the RTL groups (``--only lock,design,bench,coverage,mutants,size``),
 every layout and timing group but ``drc`` (``--out build/signoff/vsc``,
-1,101 s), and ``bench,goals,frozen`` together, since ``goals`` reads the
-bench's figure. ``drc`` was not run on the top. A run of the lane's own DRC
-took 3,442 s, and the top's GDS holds four lanes and the spine.
+1,101 s), ``bench,goals,frozen`` together, since ``goals`` reads the bench's
+figure, and ``drc`` on its own (``--only drc``, 2,599 s), with the lanes as
+black boxes that passed at their own level. The second run still read a
+``[frozen]`` table for a top ECO, which stopped ``frozen`` with an error
+since there was no ECO database. The table was removed, and the third run
+found ``frozen`` not applicable.
 
 =============== ======= =====================================================
 Group           Verdict Figure
@@ -38,7 +41,7 @@ lvs             fail    the same short, VSS with scan_in[10] and [11]
 antenna         fail    one net at ratio 240.09 (limit 200)
 ir              fail    VSS 0.838% against the top's 0.8%
 levels          open    the lane's own run is OPEN (mutants)
-drc             not run
+drc             fail    M2.b and M4.b at the same pins, Slt.c.TM2 on six trunks
 =============== ======= =====================================================
 
 The tool's lines for the failing groups::
@@ -51,6 +54,9 @@ The tool's lines for the failing groups::
     fail shorts: 4 shorts: VSS to scan_in[10] on Metal2 at 1775.990 0.048 um, VSS to scan_in[12] on Metal2 at 1777.980 0.048 um, ...
     fail drop/VSS: 0.83842 % (at most 0.8), 10.1 mV at clkbuf_4_15_0_u_input_fifo/u_fifo/g_entry[2].entry_clk (1580.4, 2305.41)
 
+    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1774.21, 0.10) in vsc
+    fail rule/Slt.c.TM2: 6 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (670.28, 1826.79) in vsc, (720.28, 1826.79) in vsc, (1558.40, 1826.79) in vsc and 3 more
+
 Diagnosis
 ---------
 
@@ -62,6 +68,11 @@ fabric reset tree past their limits. The flow's constraints leave both scan
 pins free and cut hold between the two clocks, so it never saw the shift
 mode, where the tester gives both clocks in phase and the two trees, balanced
 separately, are about 1.2 ns apart at the Gray pointers' synchronizers.
+
+The six TopMetal2 trunks that ``flow/vsc/trunks.tcl`` draws are 40 um wide
+(``TRUNK_WIDTH``), and the kit allows 30 um of TopMetal2 without slits. Each
+is reported once, at its middle. The trunks must be drawn as two narrower
+stripes or with slits, and the top's IR drop rechecked.
 
 The shorts are four scan inputs that ``flow/vsc/pins.tcl`` drew under the
 via stack of a TopMetal1 VSS strap at the south edge. The detailed router

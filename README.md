@@ -21,10 +21,10 @@ on the frozen RTL's build) passes every group of a whole `signoff run` but
 mutants (24 of 30, `runs/lane_eco.rst`), so its verdict is SIGNOFF OPEN. The
 top routes globally with no overflow in the 495.84 um spine, its detailed
 route reaches no router violation, and it has a GDS with the lanes merged
-(`runs/top_route.rst`). Its sign-off, run on every group but drc, fails on
-slack, electrical, clocks, routing, lvs, antenna and ir
+(`runs/top_route.rst`). Its sign-off, run on every group in four runs, fails on
+slack, electrical, clocks, routing, lvs, antenna, ir and drc
 (`runs/top_signoff.rst`), and each miss stands in `signoff/pending` with its
-figure. The top's DRC has not been run.
+figure.
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
 Every figure below names the run behind it; the records are in `runs/`.
 
@@ -38,7 +38,7 @@ Every figure below names the run behind it; the records are in `runs/`.
 | Placed setup, slow corner | within about 5% of the period | lane -0.46 ns (26fc9f0), top -0.22 ns | `runs/rtl_timing_pass.rst` |
 | Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build); top -1.538 ns in func and mbist (128 endpoints), flat across the hierarchy -1.677 ns | `runs/lane_eco.rst`, `runs/top_signoff.rst` |
 | Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top -0.096 ns at fast in func (12 endpoints) and -1.193 ns in shift between the two clock trees (392 endpoints) | `runs/lane_eco.rst`, `runs/top_signoff.rst` |
-| Routing | no violation | lane: 0 router violations, routing, lvs and drc pass; top: no global-route overflow and 0 router violations, but 4 shorts of scan inputs to a supply via stack (routing and lvs fail), one antenna net, drc not run | `runs/lane_eco.rst`, `runs/top_route.rst`, `runs/top_signoff.rst` |
+| Routing | no violation | lane: 0 router violations, routing, lvs and drc pass; top: no global-route overflow and 0 router violations, but 4 shorts of scan inputs to a supply via stack (routing and lvs fail), one antenna net, drc fails on the same pins and on six 40 um TopMetal2 trunks that need slits | `runs/lane_eco.rst`, `runs/top_route.rst`, `runs/top_signoff.rst` |
 | Utilization, lane | 53% | 51.76% (ECO database of the frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
 | Utilization, top logic region | 50% | 48.23% of the 495.84 um spine less the band, routed (run 8); 50% calls for 472.80 um, not built | `make utilization`, `runs/top_route.rst` |
 | Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
