@@ -72,7 +72,9 @@ separately, are about 1.2 ns apart at the Gray pointers' synchronizers.
 The six TopMetal2 trunks that ``flow/vsc/trunks.tcl`` draws are 40 um wide
 (``TRUNK_WIDTH``), and the kit allows 30 um of TopMetal2 without slits. Each
 is reported once, at its middle. The trunks must be drawn as two narrower
-stripes or with slits, and the top's IR drop rechecked.
+stripes or with slits. Since the ``[power]`` sources of ``signoff/vsc.toml``
+sit at each trunk's centre, they move with that change, and the top's IR
+drop, already 0.038 points over its share, must be run again.
 
 The shorts are four scan inputs that ``flow/vsc/pins.tcl`` drew under the
 via stack of a TopMetal1 VSS strap at the south edge. The detailed router
