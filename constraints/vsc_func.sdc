@@ -84,5 +84,10 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # period, and its hold check is meaningless.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# the implementation flow keeps these hold checks: the shift mode gives both
+# clocks in phase and times the same paths as synchronous, so the flow
+# repairs their hold here, where both clocks have edges at 0.
+if {![info exists ::env(VSC_FLOW)]} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}

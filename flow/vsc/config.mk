@@ -45,6 +45,7 @@ export LANE_HEIGHT = 1806.84
 export LANE_CHANNEL = 39.9
 export BUS_BAND = 80.16
 export REMOVE_ABC_BUFFERS = 1
+export LAYER_PARASITICS_FILE = $(REPO)/flow/vsc/parasitics.tcl
 export MAKE_TRACKS = $(REPO)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(REPO)/flow/vsc/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(REPO)/flow/common/scan_replace.tcl
@@ -54,6 +55,8 @@ export POST_MACRO_PLACE_TCL = $(REPO)/flow/vsc/keepouts.tcl
 export PDN_TCL = $(REPO)/flow/vsc/pdn.tcl
 export TRUNK_CORRIDOR = 80
 export TRUNK_WIDTH = 40
+export TRUNK_SLIT = 5
+export UNDER_TRUNK_WIDTH = 5
 export POST_PDN_TCL = $(REPO)/flow/vsc/trunks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -71,10 +74,16 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# margins as in the lane: sign-off's slow corner scales capacitance by 1.12,
+# and run 8 lost 1.5 ns of setup and 0.15 ns of hold from global route to
+# sign-off, most of it on long nets whose estimate was low
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -43,10 +43,75 @@ proc via_array {swire x1 y1 x2 y2} {
   }
 }
 
+# each trunk is two stripes with a slit between them, since the kit allows
+# no more than 30 um of TopMetal2 without one (Slt.c.TM2). the slit is 5 um,
+# the spacing of wide TopMetal2 lines (TM2.bR). the taps at both ends stay
+# whole, and are short enough (14 um) to need no slit.
+set slit [um $::env(TRUNK_SLIT)]
+set tap_length [um 14]
 foreach trunk $trunks {
   lassign $trunk name x1 x2
   set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
-  odb::dbSBox_create $swire $metal2 $x1 [$die yMin] $x2 [$die yMax] STRIPE
+  set xm [expr {($x1 + $x2) / 2}]
+  set y1 [expr {[$die yMin] + $tap_length}]
+  set y2 [expr {[$die yMax] - $tap_length}]
+  odb::dbSBox_create $swire $metal2 $x1 [$die yMin] $x2 $y1 STRIPE
+  odb::dbSBox_create $swire $metal2 $x1 $y2 $x2 [$die yMax] STRIPE
+  odb::dbSBox_create $swire $metal2 $x1 $y1 [expr {$xm - $slit / 2}] $y2 STRIPE
+  odb::dbSBox_create $swire $metal2 [expr {$xm + $slit / 2}] $y1 $x2 $y2 STRIPE
+}
+
+# under each spine trunk runs one TopMetal1 stripe of the other rail, with
+# the grid's own via stacks down to that rail's Metal1 rails. it joins the
+# bridges drawn below under that trunk. without it the rows between the
+# corridor's edge and the band reached that rail only along up to 80 um of
+# Metal1 rail, and in run 8 the top's worst VSS drop (10.1 mV, twice the
+# drop around it) sat there. the stripe and its stacks are copies of the
+# grid's nearest TopMetal1 stripe of that rail, without its TopVia2, which
+# would reach the trunk above.
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [list $via [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set under_width [um $::env(UNDER_TRUNK_WIDTH)]
+foreach trunk [lrange $trunks 4 5] {
+  lassign $trunk trunk_name t1 t2
+  set other [$block findNet [expr {$trunk_name eq "VDD" ? "VSS" : "VDD"}]]
+  set centre [expr {($t1 + $t2) / 2}]
+  # the grid's stripe of that rail nearest the trunk
+  set template ""
+  foreach swire [$other getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal1} continue
+      if {[$box getDX] != $under_width || [$box getDY] < [um 1000]} continue
+      if {$template eq "" || abs([$box xMin] - $centre) < abs([$template xMin] - $centre)} {
+        set template $box
+      }
+    }
+  }
+  if {$template eq ""} {
+    error "trunks: no TopMetal1 stripe of [$other getName] to copy under the $trunk_name trunk"
+  }
+  set shift [expr {$centre - $under_width / 2 - [$template xMin]}]
+  set under [odb::dbSWire_create $other ROUTED]
+  odb::dbSBox_create $under $metal1 [expr {[$template xMin] + $shift}] [$template yMin] \
+    [expr {[$template xMax] + $shift}] [$template yMax] STRIPE
+  set copied 0
+  foreach swire [$other getSWires] {
+    if {$swire eq $under} continue
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMin] < [$template xMin] || [$box xMax] > [$template xMax]} continue
+      lassign [via_layers $box] via bottom top
+      if {$top eq "TopMetal2"} continue
+      set origin [$box getViaXY]
+      odb::dbSBox_create $under $via [expr {[lindex $origin 0] + $shift}] [lindex $origin 1] STRIPE
+      incr copied
+    }
+  }
+  puts "trunks: [$other getName] stripe under the $trunk_name trunk at [expr {$centre / double($dbu)}] um with $copied vias"
 }
 
 # two rails cannot cross on one layer. the trunks stay whole, because they
@@ -96,7 +161,6 @@ foreach name {VDD VSS} {
 
 # taps: the ends of each trunk on the north and south edges are the only
 # supply pins of the block
-set tap_length [um 20]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set bterm [$block findBTerm $name]
