@@ -86,6 +86,11 @@ Top grid
      - 5.0
      - 50.4 a pair
      - spine logic strips, outside the trunk corridor
+   * - TopMetal1
+     - vertical
+     - 5.0
+     - one under each spine trunk
+     - VSS under the VDD trunk, VDD under the VSS trunk
    * - TopMetal2
      - horizontal
      - 10.0
@@ -93,7 +98,7 @@ Top grid
      - whole die width
    * - TopMetal2
      - vertical
-     - 40.0
+     - 40.0, two stripes of 17.5 with a 5.0 slit
      - six trunks
      - whole die height, tap to tap
 
@@ -105,7 +110,13 @@ middle of the die.
 
 The spine keeps its TopMetal1 out of the bus band and out of a corridor of
 80 um on each side of it, and puts no rows in the band, so the band holds no
-supply via. The channels between the lanes have no rows and no supply metal
+supply via. The corridor's rows would then reach the rail of the far trunk
+only along up to 80 um of Metal1 followpin, and the first top build had its
+worst VSS drop there, twice the drop around it. Under each spine trunk a
+5 um TopMetal1 stripe of the other rail therefore runs the whole die height,
+with the grid's via stacks down to every followpin of its rail. It is a copy
+of the grid's nearest TopMetal1 stripe of that rail without its TopVia2 cuts,
+which would reach the trunk above, and it joins the bridges under the trunk. The channels between the lanes have no rows and no supply metal
 below TopMetal2.
 
 Trunks and bridges
@@ -116,15 +127,18 @@ beside the bus band. A horizontal strap and a vertical trunk of the same rail
 merge where they cross. A strap of one rail would short to a trunk of the other
 on TopMetal2, so no two rails may cross on one layer.
 
-The trunks stay whole, because they carry the current from the taps to the
-middle of the die. Where a strap meets a trunk of the other rail, the strap is
+The trunks stay whole along their length, because they carry the current
+from the taps to the middle of the die. Each is drawn as two stripes of
+17.5 um with a 5 um slit between them, since the kit allows no more than
+30 um of TopMetal2 without a slit (Slt.c.TM2) and wide TopMetal2 lines need
+5 um of space (TM2.bR). The slit stops at the taps. Where a strap meets a trunk of the other rail, the strap is
 cut 6 um short of the trunk on each side and bridged on TopMetal1 under the
 trunk, with a 6 um landing and a TopVia2 array at each end. A bridge carries
 only the strap's local current, from a trunk of its rail to the lane half on
 the far side of the other rail's trunk. Breaking the trunks instead would put
 48 bridges in series on every trunk. Each would be about 0.09 ohm (two arrays
 of 60 TopVia2 cuts at 2.2 ohm a cut and 34 um of TopMetal1), 4.4 ohm in all,
-against 1.32 ohm for the whole unbroken trunk.
+against 1.51 ohm for the whole unbroken trunk.
 
 Over a lane the bridges lie in the lane's corridor, at least 13.6 um from the
 nearest lane TopMetal1 pin. In the spine the trunks stand 20 um off the band,
@@ -166,7 +180,9 @@ so the bridges end at least 8 um short of it.
 Taps
 ~~~~
 
-The taps are the last 20 um of each trunk at the die edge. They are the
+The taps are the last 14 um of each trunk at the die edge, drawn whole
+across the trunk's 40 um. At 14 um they need no slit, and a strap that
+touches one leaves less than 30 um of solid metal. They are the
 block's only supply pins (TopMetal2) and the only sources of its IR analysis.
 
 .. list-table::
@@ -179,28 +195,28 @@ block's only supply pins (TopMetal2) and the only sources of its IR analysis.
      - North tap (um)
    * - VDD
      - west column
-     - 650.28, 0 to 690.28, 20
-     - 650.28, 3,633.58 to 690.28, 3,653.58
+     - 650.28, 0 to 690.28, 14
+     - 650.28, 3,639.58 to 690.28, 3,653.58
    * - VDD
      - spine
-     - 1,538.40, 0 to 1,578.40, 20
-     - 1,538.40, 3,633.58 to 1,578.40, 3,653.58
+     - 1,538.40, 0 to 1,578.40, 14
+     - 1,538.40, 3,639.58 to 1,578.40, 3,653.58
    * - VDD
      - east column
-     - 2,536.68, 0 to 2,576.68, 20
-     - 2,536.68, 3,633.58 to 2,576.68, 3,653.58
+     - 2,536.68, 0 to 2,576.68, 14
+     - 2,536.68, 3,639.58 to 2,576.68, 3,653.58
    * - VSS
      - west column
-     - 700.28, 0 to 740.28, 20
-     - 700.28, 3,633.58 to 740.28, 3,653.58
+     - 700.28, 0 to 740.28, 14
+     - 700.28, 3,639.58 to 740.28, 3,653.58
    * - VSS
      - spine
-     - 1,698.56, 0 to 1,738.56, 20
-     - 1,698.56, 3,633.58 to 1,738.56, 3,653.58
+     - 1,698.56, 0 to 1,738.56, 14
+     - 1,698.56, 3,639.58 to 1,738.56, 3,653.58
    * - VSS
      - east column
-     - 2,586.68, 0 to 2,626.68, 20
-     - 2,586.68, 3,633.58 to 2,626.68, 3,653.58
+     - 2,586.68, 0 to 2,626.68, 14
+     - 2,586.68, 3,639.58 to 2,626.68, 3,653.58
 
 Sizing
 ------
@@ -239,13 +255,13 @@ measured loads.
      - 0.4 mA
      - 0.28 mA
 
-A trunk of 40 um has 0.36 mohm/um, or 1.32 ohm over the die height. Fed from
-both ends with its load spread evenly, its largest drop lies at mid-height and
-is I R / 8 = 0.166 ohm x I, where I is the trunk's whole current. The top's
-share of 9.6 mV at peak then allows 58 mA a trunk, 174 mA a rail for its three
-trunks (209 mW at 1.20 V), before counting the horizontal straps and the
-lanes' TopMetal1 that lie in parallel. At 70% of the DC limit a trunk carries
-448 mA. The summed drop of both levels must still be checked on the routed
+A trunk's two stripes hold 35 um of metal, 0.41 mohm/um or 1.51 ohm over
+the die height. Fed from both ends with its load spread evenly, its largest
+drop lies at mid-height and is I R / 8 = 0.189 ohm x I, where I is the trunk's
+whole current. The top's share of 9.6 mV at peak then allows 51 mA a trunk,
+152 mA a rail for its three trunks (183 mW at 1.20 V), before counting the
+horizontal straps and the lanes' TopMetal1 that lie in parallel. At 70% of
+the DC limit a trunk carries 392 mA. The summed drop of both levels must still be checked on the routed
 grids against the measured peak power, and the trunk width raised if the
 measured peak exceeds these figures.
 

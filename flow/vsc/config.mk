@@ -72,6 +72,10 @@ export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/common/supplies.tcl
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# the port registers sit at the lane pins on both edges of the spine, and in
+# run 8 one leaf of eight of them spanned 450 by 850 um (249 ps of clock slew
+# at the typical corner, against 150)
+export CTS_CLUSTER_DIAMETER = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
 # margins as in the lane: sign-off's slow corner scales capacitance by 1.12,
