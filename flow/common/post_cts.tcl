@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source $::env(VSC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_BALANCE)]} {
+  source $::env(REPO_FLOW)/vsc/balance_clocks.tcl
+}
 
 repair_timing_helper
 detailed_placement

@@ -78,6 +78,8 @@ export CTS_BUF_DISTANCE = 100
 export CTS_CLUSTER_DIAMETER = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
+export CLOCK_BALANCE = fabric_clk core_clk
+export CLOCK_BALANCE_CELL = sg13g2_buf_4
 # margins as in the lane: sign-off's slow corner scales capacitance by 1.12,
 # and run 8 lost 1.5 ns of setup and 0.15 ns of hold from global route to
 # sign-off, most of it on long nets whose estimate was low
