@@ -80,12 +80,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
 export CLOCK_BALANCE = fabric_clk core_clk
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
-# margins as in the lane: sign-off's slow corner scales capacitance by 1.12,
-# and run 8 lost 1.5 ns of setup and 0.15 ns of hold from global route to
-# sign-off, most of it on long nets whose estimate was low
+# sign-off's slow corner scales capacitance by 1.12, and run 8 lost 1.5 ns
+# of setup from global route to sign-off, most of it on long nets whose
+# estimate was low. a hold margin of 0.15 ns, as in the lane, put 3,566 delay
+# cells on the lanes' inputs in run 9's second try, where run 8 at 0.05 ns
+# missed hold at sign-off on only 12 scan inputs.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 

@@ -99,7 +99,9 @@ foreach trunk [lrange $trunks 4 5] {
   set under [odb::dbSWire_create $other ROUTED]
   odb::dbSBox_create $under $metal1 [expr {[$template xMin] + $shift}] [$template yMin] \
     [expr {[$template xMax] + $shift}] [$template yMax] STRIPE
-  set copied 0
+  # a stack on every fourth rail of that net, 30 um apart, so that the stacks
+  # take little of the spine's vertical tracks
+  set stacks {}
   foreach swire [$other getSWires] {
     if {$swire eq $under} continue
     foreach box [$swire getWires] {
@@ -107,7 +109,16 @@ foreach trunk [lrange $trunks 4 5] {
       lassign [via_layers $box] via bottom top
       if {$top eq "TopMetal2"} continue
       set origin [$box getViaXY]
-      odb::dbSBox_create $under $via [expr {[lindex $origin 0] + $shift}] [lindex $origin 1] STRIPE
+      dict lappend stacks [lindex $origin 1] [list $via [lindex $origin 0]]
+    }
+  }
+  set copied 0
+  set rail 0
+  foreach y [lsort -integer [dict keys $stacks]] {
+    if {[incr rail] % 4 != 1} continue
+    foreach cut [dict get $stacks $y] {
+      lassign $cut via x
+      odb::dbSBox_create $under $via [expr {$x + $shift}] $y STRIPE
       incr copied
     }
   }
