@@ -248,9 +248,10 @@ the top's cells to 734,429 um2, 34% more than the estimate, and 66.9% of the
 spine less the band. The strips are now 207.84 um each (415.68 um of logic),
 which holds that area at 50%. The band holds the 257 nets of the bus on 167
 tracks a layer of Metal2 and Metal4 (334 in all), so the bus takes 77% of
-them. The global route keeps 95% of the Metal4 tracks and 70% of the Metal2
-tracks everywhere (``flow/vsc/fastroute.tcl``), so the band offers 276
-tracks to the bus. The top's utilization is measured over the spine less the
+them. The global route keeps 95% of the Metal4 tracks and 75% of the Metal2
+tracks everywhere (``flow/vsc/fastroute.tcl``), so the band offers 284
+tracks to the bus. At 70% of Metal2, run 9's global route was one track over
+on 58 gcells in the spine's middle, where the channels enter it. The top's utilization is measured over the spine less the
 band.
 
 Channels

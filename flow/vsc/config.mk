@@ -93,8 +93,8 @@ export TNS_END_PERCENT = 100
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/global_route.tcl
-# run 9 left 58 gcells one track over on Metal2 and Metal4, all in the spine
-# where the channels enter it at mid-height. the detailed router takes them.
+# a last one-track overflow goes to the detailed router rather than stopping
+# the flow
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
