@@ -93,8 +93,9 @@ export TNS_END_PERCENT = 100
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/global_route.tcl
-# a last one-track overflow goes to the detailed router rather than stopping
-# the flow
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# the repair after global route is left out: in run 9 it changed 66 cells,
+# and the incremental reroute after it then ran single-threaded for over
+# 30 minutes. the tree's repair and the ECO on sign-off's extraction stand.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
