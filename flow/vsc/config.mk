@@ -93,9 +93,9 @@ export TNS_END_PERCENT = 100
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/global_route.tcl
-# the repair after global route is left out: in run 9 it changed 66 cells,
-# and the incremental reroute after it then ran single-threaded for over
-# 30 minutes. the tree's repair and the ECO on sign-off's extraction stand.
+# the flow's repair after global route is left out: in run 9 the incremental
+# reroute after its timing repair ran single-threaded for over 30 minutes.
+# flow/vsc/antennas.tcl repairs slew and capacitance there instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
