@@ -1,17 +1,3 @@
-# electrical repair on the global route's parasitics. the flow's own repair
-# at this stage is skipped, because the incremental reroute after its timing
-# repair ran single-threaded for over 30 minutes; this one reroutes only after
-# repair_design, which took 16 s there.
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -min
-
 # a second antenna repair after the flow's, with 30% of margin on the ratio.
 # in run 8 the flow's repair at global route left 60 violations by its own
 # count, and the router's check after detailed routing found 107, which took

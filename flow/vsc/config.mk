@@ -93,9 +93,10 @@ export TNS_END_PERCENT = 100
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/global_route.tcl
-# the flow's repair after global route is left out: in run 9 the incremental
-# reroute after its timing repair ran single-threaded for over 30 minutes.
-# flow/vsc/antennas.tcl repairs slew and capacitance there instead.
-export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/antennas.tcl
+# the flow's repair after global route is left out: in three tries of run 9
+# the incremental reroute after its timing repair ran single-threaded for
+# over 7, 15 and 30 minutes without an end. the remaining slew, capacitance
+# and setup misses are the ECO's, on sign-off's extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
