@@ -36,6 +36,8 @@ top, rebuild (run 8)      GDS           -0.66        -36.42       12 misses  0  
 top, first sign-off       sign-off      -1.538       -72.84       -1.193     n/a       not run    48.2% of spine        ``top_signoff.rst``
 lane, ECO                 GDS           +0.51        0.0          met        n/a       0 router   51.8% of core         ``lane_eco.rst``
 lane, ECO sign-off        sign-off      +0.055       0.0          +0.147     n/a       drc pass   51.8% of core         ``lane_eco.rst``
+top, run 9 crossings hold CTS           -0.205       not read     1,897 left global 58  not run    +1,826 delay cells    ``top_route9.rst``
+top, run 9 Metal2 at 0.25 global route  -3.335       -59.33       -0.384     0         not run    no repair at global   ``top_route9.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
 bench, run time           RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``bench_speed.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================

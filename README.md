@@ -25,6 +25,18 @@ route reaches no router violation, and it has a GDS with the lanes merged
 slack, electrical, clocks, routing, lvs, antenna, ir and drc
 (`runs/top_signoff.rst`), and each miss stands in `signoff/pending` with its
 figure.
+
+A second top build (run 9, `runs/top_route9.rst`) carries the fixes that this
+sign-off called for: sign-off's via resistance and the measured wire
+capacitance in the flow's estimates, the lane's capacitance and slew margins,
+hold repair across the crossings with the fabric tree delayed to the core
+tree's mean arrival, slit trunks with whole taps, pins clear of the supply
+via stacks, and a TopMetal1 stripe of the other rail under each spine trunk.
+Its global route ends with no overflow at 75% of the Metal2 tracks, and the
+flow's repair at that stage is left out because its incremental reroute did
+not end in three tries. Its first detailed route ended with no violation in
+39 minutes at 14 threads, before the antenna rounds. Until that run has been
+through sign-off, the top's figures below are those of run 8.
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
 Every figure below names the run behind it; the records are in `runs/`.
 
