@@ -87,7 +87,7 @@ Detailed route
 --------------
 
 The detailed route started from 38,069 violations at its first iteration and
-reached none at its eighteenth iteration (the nineteenth, counting from 0), in 38 minutes 55 seconds at 14 threads
+reached none at iteration 18, in 38 minutes 55 seconds at 14 threads
 (run 8: 98 minutes at 8 threads). The router's antenna check then found
 114 nets over the rule, which took 142 diodes and a second route of
 23 minutes, after which 19 nets were left (27 diodes) and a third round
