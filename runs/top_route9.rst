@@ -90,11 +90,32 @@ The detailed route started from 38,069 violations at its first iteration and
 reached none at iteration 18, in 38 minutes 55 seconds at 14 threads
 (run 8: 98 minutes at 8 threads). The router's antenna check then found
 114 nets over the rule, which took 142 diodes and a second route of
-23 minutes, after which 19 nets were left (27 diodes) and a third round
-began::
+23 minutes, after which 19 nets were left (27 diodes). The third round took
+27 minutes and left 10 (10 diodes), and a fourth round began::
 
     [INFO DRT-0198] Complete detail routing.
     [INFO GRT-0012] Found 114 antenna violations.
     [INFO GRT-0015] Inserted 142 diodes.
     [INFO ANT-0002] Found 19 net violations.
     [INFO GRT-0015] Inserted 27 diodes.
+    [INFO ANT-0002] Found 10 net violations.
+    [INFO GRT-0015] Inserted 10 diodes.
+
+The second antenna repair at global route, with 30% ratio margin, found no
+net over the rule after the flow's own repair, so the margin did not catch
+what the detailed route later showed.
+
+Not done
+--------
+
+The fourth antenna round was still routing (466 violations at its third
+iteration) when this record was written, so run 9 has no final database, no
+GDS and no sign-off result yet. The global route database
+(``5_1_grt.odb``) is the point to restart from.
+
+Once routed, the slew, capacitance and setup misses that the skipped repair
+leaves go to the ECO on sign-off's extraction (``make top-parasitics`` and
+``make top-eco``). The fabric reset's bound needs a second look: its
+10 ns ``set_max_delay`` counts from the input delay, which refers to a fabric
+register's clock arrival, so delaying the fabric tree by 0.9 ns took the same
+amount from the reset tree's budget.
