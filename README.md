@@ -35,8 +35,14 @@ via stacks, and a TopMetal1 stripe of the other rail under each spine trunk.
 Its global route ends with no overflow at 75% of the Metal2 tracks, and the
 flow's repair at that stage is left out because its incremental reroute did
 not end in three tries. Its first detailed route ended with no violation in
-39 minutes at 14 threads, before the antenna rounds. Until that run has been
-through sign-off, the top's figures below are those of run 8.
+39 minutes at 14 threads; its antenna rounds were still routing at this
+commit, so it has no GDS yet. Until that run has been through sign-off, the
+top's figures below are those of run 8.
+
+`make signoff`, which rebuilds both levels from a clean checkout and runs
+both sign-offs and the own checks, has not yet run end to end as one command;
+its parts have each been run on their own (`runs/lane_eco.rst`,
+`runs/top_signoff.rst`).
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
 Every figure below names the run behind it; the records are in `runs/`.
 
