@@ -72,9 +72,11 @@ set_output_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_out*]
 
 # resets
 # both resets are asserted asynchronously and released through synchronizers
-# inside the block, so only a bound is kept on the reset trees.
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0.0 [get_ports fabric_rst_n]
+# inside the block, so only a bound is kept on the reset trees. their input
+# delays take the ideal edge, not a register's clock arrival, so that the
+# bound covers the reset tree alone.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
