@@ -91,7 +91,11 @@ reached none at iteration 18, in 38 minutes 55 seconds at 14 threads
 (run 8: 98 minutes at 8 threads). The router's antenna check then found
 114 nets over the rule, which took 142 diodes and a second route of
 23 minutes, after which 19 nets were left (27 diodes). The third round took
-27 minutes and left 10 (10 diodes), and a fourth round began::
+27 minutes and left 10 (10 diodes). The session ended during the fourth
+round, and the stage was run again from the global route database at the
+same 14 threads. It repeated the same counts (38,069 violations at the first
+iteration, then 114, 19 and 10 antenna nets), and its fourth round left one
+net (one diode) and the fifth none. The stage took 7,129 s in all::
 
     [INFO DRT-0198] Complete detail routing.
     [INFO GRT-0012] Found 114 antenna violations.
@@ -100,22 +104,85 @@ reached none at iteration 18, in 38 minutes 55 seconds at 14 threads
     [INFO GRT-0015] Inserted 27 diodes.
     [INFO ANT-0002] Found 10 net violations.
     [INFO GRT-0015] Inserted 10 diodes.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 1 diodes.
+    [INFO ANT-0002] Found 0 net violations.
 
 The second antenna repair at global route, with 30% ratio margin, found no
 net over the rule after the flow's own repair, so the margin did not catch
 what the detailed route later showed.
 
-Not done
+Final database
+--------------
+
+Fill, the final report and the GDS merge took under two minutes. The flow's
+final report, on its own extraction, reads::
+
+    tns max -33.98
+    wns max -3.25
+    max slew violation count 64
+    max cap violation count 82
+
+The worst path is the one that the global route showed. An ``a21oi_1`` in
+``u_input_fifo`` drives 0.31 pF at 3.96 ns of slew and a ``nand2_2`` behind it
+0.19 pF, on the way from ``u_distributor/fill[1]`` to the read pointer's Gray
+register. These are the repairs that the skipped step would have made.
+
+Sign-off
 --------
 
-The fourth antenna round was still routing (466 violations at its third
-iteration) when this record was written, so run 9 has no final database, no
-GDS and no sign-off result yet. The global route database
-(``5_1_grt.odb``) is the point to restart from.
+``signoff run signoff/vsc.toml`` ran every layout and timing group on this
+database at ``-j 8``, drc in a run of its own at ``-j 4`` (1,484 s), and
+bench with goals in a third. The lanes are black boxes here, signed off at
+their own level.
 
-Once routed, the slew, capacitance and setup misses that the skipped repair
-leaves go to the ECO on sign-off's extraction (``make top-parasitics`` and
-``make top-eco``). The fabric reset's bound needs a second look: its
-10 ns ``set_max_delay`` counts from the input delay, which refers to a fabric
-register's clock arrival, so delaying the fabric tree by 0.9 ns took the same
-amount from the reset tree's budget.
+============ ================================================ ================================================
+Group        Run 8                                            Run 9
+============ ================================================ ================================================
+routing      4 shorts of scan inputs to a VSS via stack       pass (0 shorts, 0 opens, 0 violations)
+lvs          1 short (the same pins)                          pass (244,717 instances, 31,147 nets)
+antenna      1 net at ratio 240.09                            pass
+ir           VSS 0.838% (limit 0.8%)                          pass, VSS 0.683%, VDD 0.700%
+drc          M2.b, M4.b, Slt.c.TM2 on six trunks              pass
+slack        setup -1.538 ns, shift hold -1.193 ns,           setup -4.427 ns (23 endpoints), hold -0.094 ns
+             shift recovery -1.314 ns                         at fast (13), shift hold -0.122 ns at fast (61)
+clocks       slew 249.1 ps on 10 pins                         slew 359.4 ps on 14 pins
+electrical   slew 280 pins, capacitance 291 pins              slew 96 pins, capacitance 107 pins
+goals        pass                                             pass (400 Mvoxel/s)
+============ ================================================ ================================================
+
+Placement, macros, grid, power (240.3 mW), corners, parasitics, sdc,
+constrained, exceptions, structure, crossings, equiv, rtl and gatesim pass.
+Levels stays open because the lane's own verdict is SIGNOFF OPEN (mutants).
+The pending rows of the groups that now pass were removed, as the command
+asked::
+
+    FAIL  drc          3 of 4 items passed, 1484 s
+            fail pending/*: nothing fails under the pending row vsc:drc: remove the row
+
+The slits, the pins clear of the via stacks and the stripe of the other rail
+under each spine trunk did what they were for. Shift recovery from
+``fabric_rst_n`` passes (+4.218 ns at slow), because the reset ports' input
+delays now count from the ideal edge (b4cb9ae), so the 10 ns bound covers
+the reset tree alone (5.32 ns).
+
+The setup, slew and capacitance misses are those of the skipped repair. Most
+of the capacitance misses are the output buffers of the register, input and
+voxel ports, ``sg13g2_buf_1`` cells (300 fF) at the spine's edge that drive
+about 1.4 mm of channel to the die edge (worst ``output6087/X``, 517.9 fF).
+The remaining hold misses start at ``scan_in[17]``, whose first flop
+``u_distributor/win_bank[4]`` sits on a leaf of the distributor's gated write
+clock that arrives 0.8 ns after the mean. The same leaves give the clock
+slew miss.
+
+Own checks
+----------
+
+``make ir-sum``: the sum of both levels at 1.25 times the analysed power is
+0.963% for VDD and 0.896% for VSS (limit 2%). ``make em-check``: the worst
+strap is at 0.422 of the limit (Metal1 VDD at (1521.80, 2302.02) um, limit
+0.70). ``make utilization``: the top logic region is at 49.48% (target 50%),
+the lane at 51.76%. ``make channel-congestion`` fails on 12 channel gcells
+over their adjusted tracks by the guides (worst 1.123, east Metal4). ``make
+flat-timing`` fails with setup -4.604 ns at slow and hold -0.244 ns, the same
+two places. ``make scan-shift-final`` passes at both levels.

@@ -11,38 +11,33 @@ holding a sliding window of four elevation slices in four two-port
 
 ![Top after routing](runs/vsc_route.png)
 
-The routed top (run 8): the spine between the lane columns, the channels
+The routed top (run 9): the spine between the lane columns, the channels
 between the lanes at mid-height and the TopMetal2 straps over the lanes,
 which are drawn from their abstract. `runs/vsc_lane_route.png` shows a routed
 lane.
 
 **The design is not signed off.** The lane's ECO database (`make lane-eco`
 on the frozen RTL's build) passes every group of a whole `signoff run` but
-mutants (24 of 30, `runs/lane_eco.rst`), so its verdict is SIGNOFF OPEN. The
-top routes globally with no overflow in the 495.84 um spine, its detailed
-route reaches no router violation, and it has a GDS with the lanes merged
-(`runs/top_route.rst`). Its sign-off, run on every group in four runs, fails on
-slack, electrical, clocks, routing, lvs, antenna, ir and drc
-(`runs/top_signoff.rst`), and each miss stands in `signoff/pending` with its
-figure.
+mutants (24 of 30, `runs/lane_eco.rst`), so its verdict is SIGNOFF OPEN.
 
-A second top build (run 9, `runs/top_route9.rst`) carries the fixes that this
-sign-off called for: sign-off's via resistance and the measured wire
-capacitance in the flow's estimates, the lane's capacitance and slew margins,
-hold repair across the crossings with the fabric tree delayed to the core
-tree's mean arrival, slit trunks with whole taps, pins clear of the supply
-via stacks, and a TopMetal1 stripe of the other rail under each spine trunk.
-Its global route ends with no overflow at 75% of the Metal2 tracks, and the
-flow's repair at that stage is left out because its incremental reroute did
-not end in three tries. Its first detailed route ended with no violation in
-39 minutes at 14 threads; its antenna rounds were still routing at this
-commit, so it has no GDS yet. Until that run has been through sign-off, the
-top's figures below are those of run 8.
+The top's second build (run 9, `runs/top_route9.rst`) routes with no
+global-route overflow and no router violation. Its sign-off passes routing,
+lvs, antenna, ir, drc and every other layout group, with the fixes that the
+first top sign-off called for: sign-off's via resistance and the measured
+wire capacitance in the flow's estimates, hold repair across the crossings
+with the fabric tree delayed to the core tree's mean arrival, slit trunks
+with whole taps, pins clear of the supply via stacks, a TopMetal1 stripe of
+the other rail under each spine trunk, and reset bounds that count from the
+ideal edge. It still fails on slack, electrical and clocks, because the
+flow's repair after global route had to be left out (its incremental reroute
+did not end in three tries). The ECO that repairs these misses on sign-off's
+extraction (`make top-eco`) has not yet given a routed database. Each miss
+stands in `signoff/pending` with its figure.
 
 `make signoff`, which rebuilds both levels from a clean checkout and runs
 both sign-offs and the own checks, has not yet run end to end as one command;
 its parts have each been run on their own (`runs/lane_eco.rst`,
-`runs/top_signoff.rst`).
+`runs/top_route9.rst`).
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
 Every figure below names the run behind it; the records are in `runs/`.
 
@@ -54,15 +49,15 @@ Every figure below names the run behind it; the records are in `runs/`.
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.00 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` |
 | Placed setup, slow corner | within about 5% of the period | lane -0.46 ns (26fc9f0), top -0.22 ns | `runs/rtl_timing_pass.rst` |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build); top -1.538 ns in func and mbist (128 endpoints), flat across the hierarchy -1.677 ns | `runs/lane_eco.rst`, `runs/top_signoff.rst` |
-| Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top -0.096 ns at fast in func (12 endpoints) and -1.193 ns in shift between the two clock trees (392 endpoints) | `runs/lane_eco.rst`, `runs/top_signoff.rst` |
-| Routing | no violation | lane: 0 router violations, routing, lvs and drc pass; top: no global-route overflow and 0 router violations, but 4 shorts of scan inputs to a supply via stack (routing and lvs fail), one antenna net, drc fails on the same pins and on six 40 um TopMetal2 trunks that need slits | `runs/lane_eco.rst`, `runs/top_route.rst`, `runs/top_signoff.rst` |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build); top -4.427 ns in func and mbist (23 endpoints, run 9 without the repair after global route), flat across the hierarchy -4.604 ns | `runs/lane_eco.rst`, `runs/top_route9.rst` |
+| Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top (run 9) -0.094 ns at fast in func (13 endpoints) and -0.122 ns in shift (61 endpoints), from `scan_in[17]` into a late clock leaf; run 8 missed shift hold between the trees by 1.193 ns | `runs/lane_eco.rst`, `runs/top_route9.rst` |
+| Routing | no violation | lane: 0 router violations, routing, lvs and drc pass; top (run 9): no global-route overflow, 0 router violations, and routing, lvs, antenna and drc pass | `runs/lane_eco.rst`, `runs/top_route9.rst` |
 | Utilization, lane | 53% | 51.76% (ECO database of the frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
-| Utilization, top logic region | 50% | 48.23% of the 495.84 um spine less the band, routed (run 8); 50% calls for 472.80 um, not built | `make utilization`, `runs/top_route.rst` |
+| Utilization, top logic region | 50% | 49.48% of the 495.84 um spine less the band, routed (run 9); the outline at RTL freeze (specification) gives 472.80 um from the area after the tree, not built | `make utilization`, `runs/top_route9.rst` |
 | Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
 | Scan chains | at most 2,000 flops | lane 3 chains of 1,621 (4,863 flops); top 18 chains, the lanes' 12 and 6 of its own (852 to 1,260), 26,194 flops, all shift without mismatch | `make scan-shift-final`, `runs/top_signoff.rst` |
-| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.846% and VSS 1.094%, the sum of both levels' worst drops at 1.25 times the peak window's power (lane 49.1 mW, top 240.5 mW); the top's own VSS drop of 0.838% misses the top's 0.8% share | `make ir-sum`, `runs/top_signoff.rst` |
-| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 46.1% (Metal1 VSS rail in the spine) | `make em-check`, `runs/top_signoff.rst` |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.963% and VSS 0.896%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.3 mW, run 9); the top's own drops, VDD 0.700% and VSS 0.683%, meet its 0.8% share | `make ir-sum`, `runs/top_route9.rst` |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 42.2% (Metal1 VDD rail in the spine, run 9) | `make em-check`, `runs/top_route9.rst` |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,719 logic cells, 4,916 flops at `WEIGHT_BITS` = 6 (frozen RTL) | `make synth-count` |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,031 logic cells, 6,738 flops | `make synth-count` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, lane sign-off |
