@@ -173,7 +173,11 @@ about 1.4 mm of channel to the die edge (worst ``output6087/X``, 517.9 fF).
 The remaining hold misses start at ``scan_in[17]``, whose first flop
 ``u_distributor/win_bank[4]`` sits on a leaf of the distributor's gated write
 clock that arrives 0.8 ns after the mean. The same leaves give the clock
-slew miss.
+slew miss: the leaf buffer ``clkbuf_3_0_1_u_distributor/write_clk`` at
+(1449.1, 1731.2) um drives seven registers between y = 703 and 2,053 um,
+since the distributor's window registers sit beside the lane pins that they
+drive, and the tree builder clustered them across 1.35 mm despite the 80 um
+cluster diameter.
 
 Own checks
 ----------
@@ -186,3 +190,40 @@ the lane at 51.76%. ``make channel-congestion`` fails on 12 channel gcells
 over their adjusted tracks by the guides (worst 1.123, east Metal4). ``make
 flat-timing`` fails with setup -4.604 ns at slow and hold -0.244 ns, the same
 two places. ``make scan-shift-final`` passes at both levels.
+
+ECO
+---
+
+``make top-parasitics`` and ``make top-eco`` repair on sign-off's extraction
+of this database (``flow/common/eco.tcl``, as for the lane). Before its
+changes the ECO read ``worst slack max -4.427``, as sign-off did.
+
+First try, with the flow's 0.08 ns hold margin. Repair inserted 222 buffers
+for 149 slew and 239 capacitance misses and 857 delay cells for 813 hold
+endpoints, and estimated ``worst slack max 0.315``. The incremental global
+route of its 2,220 nets then stopped after 26 minutes::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Second try, with a hold margin of 0.02 ns (328 delay cells), the flow's
+routing layers and adjustments in the ECO session, and congestion allowed.
+The global route ended, but with a total overflow of 16,210 and 1,310,083 um
+of wire for its 1,206 nets, about a millimetre each, so it was stopped
+before detailed routing. A session that stopped after legalization and
+listed how far each new cell had moved showed the cause: 71 of 663 changed
+cells had moved over 50 um, the worst 18 ``sg13g2_buf_1`` repeaters by
+1,173 to 1,424 um::
+
+    MOVE 1424.179 wire12040 76.437 1831.156 1404.48 1735.02 sg13g2_buf_1
+
+The resizer put repeaters along the register, input and voxel ports' nets,
+which cross the channels to the die's west and east edges. The channels hold
+no rows, so legalization took those repeaters back into the spine.
+
+Third try. ``flow/vsc/eco_channels.tcl`` now keeps the 244 nets of ports
+beyond the channels out of the repair and sizes their 114 output buffers in
+the spine from ``sg13g2_buf_1`` (300 fF) to ``sg13g2_buf_4`` (1.2 pF), and
+the ECO stops when legalization moves a cell over 200 um. Its largest move
+was 146.2 um (``output6130``), with 516 cells inserted and 154 resized. The
+global route still reported a total overflow of 18,541, and the detailed
+route started from it.

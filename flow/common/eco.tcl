@@ -50,9 +50,19 @@ utl::info FLW 920 "ECO parasitics from [expr {$from_signoff ? "sign-off in $::en
 eco_report "before the ECO"
 
 # incremental session
+# the top's global route needs the flow's routing layers and adjustments, or
+# the rerouted nets end over capacity (GRT-0232)
+if {[info exists ::env(ECO_ROUTE_TCL)]} {
+  source $::env(ECO_ROUTE_TCL)
+}
 log_cmd remove_fillers
 set before [eco_snapshot $block]
 log_cmd global_route -start_incremental
+
+# edits of the level's own before the repair
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 
 # electrical, then setup, then hold
 # ECO_MACRO_OUTPUT_CAP is the macros' Liberty limit on their outputs (64 fF
@@ -75,9 +85,32 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set wanted {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    dict set wanted [$inst getName] [$inst getLocation]
+  }
+}
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# a cell that legalization moved far from where the repair put it lengthens
+# its nets, so the ECO stops there rather than route them
+set farthest 0
+dict for {name location} $wanted {
+  lassign $location x y
+  lassign [[$block findInst $name] getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_name $name
+  }
+}
+utl::info FLW 927 [format "largest legalization move %.1f um ([expr {$farthest > 0 ? $farthest_name : "none"}])" $farthest]
+if {$farthest > 200} {
+  error "legalization moved $farthest_name by $farthest um"
 }
 check_placement -verbose
 
@@ -100,7 +133,7 @@ foreach net [$block getNets] {
   incr touched
 }
 utl::info FLW 921 "$touched nets are routed again"
-log_cmd global_route -end_incremental \
+log_cmd global_route -end_incremental -verbose {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}] \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route, with antenna repair as in the flow
