@@ -73,9 +73,9 @@ handoff: lane-views top-views
 top-parasitics:
 	signoff run signoff/vsc.toml -D variant=base --only parasitics --out build/signoff/vsc_base
 
-# at the top the ECO repairs hold to 0.02 ns, not the flow's 0.08: at 0.08 it
-# placed 857 delay cells for 74 endpoints that sign-off failed, and the
-# incremental global route of their 2,220 nets stopped over capacity.
+# at the top the ECO repairs hold to 0.02 ns, not the flow's 0.08, at which it
+# placed 857 delay cells where sign-off failed 74 endpoints. the flow's layer
+# settings are read again for the incremental global route.
 top-eco: ECO_PARASITICS = build/signoff/vsc_base/parasitics
 top-eco:
 	$(TOP_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_channels.tcl RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
