@@ -77,8 +77,11 @@ top-parasitics:
 # placed 857 delay cells where sign-off failed 74 endpoints. the flow's layer
 # settings are read again for the incremental global route.
 top-eco: ECO_PARASITICS = build/signoff/vsc_base/parasitics
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_channels.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 top-eco:
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_channels.tcl RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	rm -f build/vsc/eco_changed_nets.txt
+	$(TOP_ECO) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 top-place:

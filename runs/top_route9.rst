@@ -226,4 +226,45 @@ the spine from ``sg13g2_buf_1`` (300 fF) to ``sg13g2_buf_4`` (1.2 pF), and
 the ECO stops when legalization moves a cell over 200 um. Its largest move
 was 146.2 um (``output6130``), with 516 cells inserted and 154 resized. The
 global route still reported a total overflow of 18,541, and the detailed
-route started from it.
+route started from it at 8 threads. It fell from 37,604 violations at its
+first iteration to 12,266 and then only slowly (8,974, 7,920, 7,557, 7,271
+at the fourth to seventh), about 5 minutes an iteration, and was stopped
+after 35 minutes, since it could not have ended with its antenna rounds and
+a sign-off within this session.
+
+The global router's resources point to the cause. In the ECO session the
+router reports a resource of 1,216,389 on Metal2 to Metal5, with or without
+the flow's adjustments, where the flow's global route had 1,953,714, and it
+reports demand only for the nets that it reroutes. That fits a router that
+takes every routed wire as a blockage when its session starts. The ECO
+destroys the wires of its changed nets after the session has started, so
+their tracks would stay blocked while the same nets are routed again.
+Starting the session after the wires were destroyed raised the resource to
+1,290,692, but the router then rerouted none of the nets: neither a
+reconnection of a pin nor a move and return of a cell marked a net for it
+while its pins stayed in the same gcells.
+
+Fourth try. ``make top-eco`` now runs the repair twice. The first pass
+(``ECO_PREVIEW``) only lists the nets that it changes, and the second pass
+destroys the wires of those that exist before the router's session starts.
+The repair is deterministic, and both passes made the same changes (516
+inserted, 154 resized, 1,363 nets). Of these, 847 existing nets lost their
+wires first, and the global route of 1,248 nets took 291 s with a total
+overflow of 2,675 instead of 18,541::
+
+    [INFO FLW-0928] 847 nets of the listing pass lose their wires before the global route starts
+    Metal2          176629         25290           14.32%             1 /  3 / 1052
+
+At 14 threads the detailed route went from 28,376 violations at its first
+iteration to 4,198 and then 1,190, 835, 738 and on down.
+
+Not done
+--------
+
+The ECO has no routed database, so run 9 is the top's best routed database
+and its sign-off the top's figures. A next ECO needs the changed nets known
+before the router's session starts, for example from a first pass of the
+same deterministic repair that only lists them, so that their wires can be
+destroyed first. The clock slew and the hold misses at ``scan_in[17]`` need
+the distributor's gated leaf to be split by distance, which no script does
+yet.

@@ -57,6 +57,24 @@ if {[info exists ::env(ECO_ROUTE_TCL)]} {
 }
 log_cmd remove_fillers
 set before [eco_snapshot $block]
+
+# the global router takes every routed wire as a blockage when its session
+# starts, so the nets that the ECO will change lose their wires first. a
+# listing pass of the same repair (ECO_PREVIEW) names them.
+set preview [expr {[info exists ::env(ECO_PREVIEW)] && $::env(ECO_PREVIEW)}]
+if {!$preview && [info exists ::env(ECO_CHANGED_NETS)] && [file exists $::env(ECO_CHANGED_NETS)]} {
+  set handle [open $::env(ECO_CHANGED_NETS)]
+  set cleared 0
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  close $handle
+  utl::info FLW 928 "$cleared nets of the listing pass lose their wires before the global route starts"
+}
 log_cmd global_route -start_incremental
 
 # edits of the level's own before the repair
@@ -118,6 +136,7 @@ check_placement -verbose
 set after [eco_snapshot $block]
 eco_count $before $after
 set touched 0
+set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial]} {
@@ -130,9 +149,16 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend changed $name
   incr touched
 }
 utl::info FLW 921 "$touched nets are routed again"
+if {$preview} {
+  set handle [open $::env(ECO_CHANGED_NETS) w]
+  puts $handle [join $changed "\n"]
+  close $handle
+  exit
+}
 log_cmd global_route -end_incremental -verbose {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}] \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
