@@ -86,7 +86,7 @@ NumPy.
 | `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check and the four-state simulation |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
 | `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`) |
-| `make top-parasitics`, `make top-eco` | the same on the routed top (not yet run through to a signed-off result) |
+| `make top-parasitics`, `make top-eco` | the same on the routed top, with a first pass that lists the nets the repair changes (not yet run through to a routed database) |
 | `make lane-views-base`, `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF; the top is built on the lane's base views and signed off on the ECO's |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check |
