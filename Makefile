@@ -74,15 +74,17 @@ top-parasitics:
 	signoff run signoff/vsc.toml -D variant=base --only parasitics --out build/signoff/vsc_base
 
 # at the top the ECO repairs hold to 0.02 ns, not the flow's 0.08, at which it
-# placed 857 delay cells where sign-off failed 74 endpoints. the flow's layer
-# settings are read again for the incremental global route.
+# placed 857 delay cells where sign-off failed 74 endpoints. it first splits
+# the clock leaves whose registers span more than 1 mm (run 9: the only clock
+# slew misses, 14 pins on two leaves of the distributor's gated write clock).
+# the repaired placement then goes through the flow's own route stage
+# (ECO_REROUTE), since the incremental route of run 9's fourth try did not
+# converge.
 top-eco: ECO_PARASITICS = build/signoff/vsc_base/parasitics
-TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_channels.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/vsc/eco_channels.tcl $(CURDIR)/flow/common/clock_leaves.tcl" CLOCK_LEAF_SPAN=1000 ECO_REROUTE=1 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 top-eco:
-	rm -f build/vsc/eco_changed_nets.txt
-	$(TOP_ECO) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco run
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=eco do-route do-finish do-gds
 
 top-place:
 	$(TOP_FLOW) place

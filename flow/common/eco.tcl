@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(REPO_FLOW)/common/eco_parasitics.tcl
 source $::env(REPO_FLOW)/common/eco_netlist.tcl
-set start [clock seconds]
+set eco_start [clock seconds]
 
 # routed database of the base variant beside this one
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -77,9 +77,19 @@ if {!$preview && [info exists ::env(ECO_CHANGED_NETS)] && [file exists $::env(EC
 }
 log_cmd global_route -start_incremental
 
-# edits of the level's own before the repair
+# edits of the level's own before the repair, one script or several. a net
+# that they keep out of the repair is free again after it, so that the
+# antenna repair may still put a diode on it.
+set kept_before {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_before [$net getName]
+  }
+}
 if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
-  source $::env(ECO_PRE_REPAIR_TCL)
+  foreach script $::env(ECO_PRE_REPAIR_TCL) {
+    source $script
+  }
 }
 
 # electrical, then setup, then hold
@@ -92,6 +102,11 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 eco_report "after repair, changed nets estimated"
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [lsearch -exact $kept_before [$net getName]] < 0} {
+    $net setDoNotTouch 0
+  }
+}
 
 # legalize only new and resized cells
 set locked {}
@@ -153,6 +168,33 @@ foreach net [$block getNets] {
   incr touched
 }
 utl::info FLW 921 "$touched nets are routed again"
+
+# ECO_REROUTE: every signal wire goes, and the database is written as the
+# tree stage of this variant, so that the flow's own global route, antenna
+# repair and detailed route follow on the repaired placement
+# ('make do-route do-finish'). at the top, the incremental global route
+# overflowed around the changed nets (2,675 in run 9's fourth try) and the
+# detailed route that followed was still at 221 violations after 21
+# iterations, while the whole route of run 9 converged in two hours.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+    $net clearGuides
+  }
+  utl::info FLW 929 "ECO placement written for the flow's route stage, $cleared nets without wires"
+  orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+  utl::info FLW 922 "ECO took [expr {([clock seconds] - $eco_start) / 60}] minutes"
+  exit
+}
 if {$preview} {
   set handle [open $::env(ECO_CHANGED_NETS) w]
   puts $handle [join $changed "\n"]
@@ -183,4 +225,4 @@ check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 922 "ECO took [expr {([clock seconds] - $start) / 60}] minutes"
+utl::info FLW 922 "ECO took [expr {([clock seconds] - $eco_start) / 60}] minutes"

@@ -4,6 +4,12 @@
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
+# a database that an ECO gives back to the route stage has them already
+if {[$block findInst lane_antenna_1] ne "NULL"} {
+  utl::info FLW 920 "antenna diodes at the lane boundary already placed"
+  return
+}
+
 proc add_diode {block master net x y} {
   set index [incr ::lane_diode_count]
   set diode [odb::dbInst_create $block $master "lane_antenna_$index"]
