@@ -145,28 +145,33 @@ ci-early:
 	signoff run signoff/vsc_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI)/vsc_lane_early
 	signoff run signoff/vsc.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/vsc_early
 
-# own checks on the routed levels and the sign-off runs' results
+# own checks on the routed levels and the sign-off runs' results. the top's
+# flow variant and sign-off folder can be named, as for its ECO:
+# make flat-timing TOP_VARIANT=eco TOP_SIGNOFF=build/signoff/vsc_eco
 .PHONY: flat-timing utilization ir-sum em-check scan-shift-final channel-congestion
+TOP_VARIANT = base
+TOP_SIGNOFF = build/signoff/vsc
+TOP_FINAL = build/vsc/results/ihp-sg13g2/vsc/$(TOP_VARIANT)
 
 flat-timing:
-	scripts/flat_timing.sh build/signoff/vsc_lane build/signoff/vsc
+	scripts/flat_timing.sh --out build/flat_timing/$(TOP_VARIANT) build/signoff/vsc_lane $(TOP_SIGNOFF)
 
 utilization:
 	LEVEL=vsc_lane ODB=$(LANE_FINAL)/6_final.odb $(OPENROAD) scripts/utilization.tcl
-	LEVEL=vsc ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/utilization.tcl
+	LEVEL=vsc ODB=$(TOP_FINAL)/6_final.odb $(OPENROAD) scripts/utilization.tcl
 
 channel-congestion:
-	python3 scripts/channel_congestion.py vsc
+	python3 scripts/channel_congestion.py vsc --guide $(TOP_FINAL)/route.guide --db $(TOP_FINAL)/5_1_grt.odb --out build/congestion/vsc_$(TOP_VARIANT)
 
 ir-sum:
-	python3 scripts/ir_sum.py build/signoff/vsc_lane build/signoff/vsc
+	python3 scripts/ir_sum.py build/signoff/vsc_lane $(TOP_SIGNOFF)
 
 em-check:
-	python3 scripts/em_check.py build/signoff/vsc_lane build/signoff/vsc
+	python3 scripts/em_check.py build/signoff/vsc_lane $(TOP_SIGNOFF)
 
 scan-shift-final:
 	python3 scripts/scan_shift.py $(LANE_FINAL)/6_final.odb vsc_lane
-	python3 scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb vsc $(LANE_FINAL)/6_final.odb
+	python3 scripts/scan_shift.py $(TOP_FINAL)/6_final.odb vsc $(LANE_FINAL)/6_final.odb
 
 # every level from a clean checkout to GDS, then the sign-off command and the
 # own checks. every check runs even when one before it fails.

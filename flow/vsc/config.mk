@@ -92,6 +92,10 @@ export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # routing and finishing
+# the router's overflow iterations: the global route of the top ECO's placement
+# still overflowed by one track on 14 gcells at the flow's 30 (407, 72, 40, 19,
+# 18 and 14 every five), all in the spine where the channels enter it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/vsc/antennas.tcl
 # the flow's repair after global route is left out: in three tries of run 9

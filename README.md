@@ -86,11 +86,11 @@ NumPy.
 | `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check and the four-state simulation |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
 | `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`) |
-| `make top-parasitics`, `make top-eco` | the same on the routed top, with a first pass that lists the nets the repair changes (not yet run through to a routed database) |
+| `make top-parasitics`, `make top-eco` | the same on the routed top: the ECO splits clock leaves over 1 mm, repairs on sign-off's extraction and hands the repaired placement to the flow's own route stage (flow variant `eco`) |
 | `make lane-views-base`, `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF; the top is built on the lane's base views and signed off on the ECO's |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check |
-| `make flat-timing`, `make utilization`, `make ir-sum`, `make em-check`, `make channel-congestion` | own checks on the routed levels and the sign-off results |
+| `make flat-timing`, `make utilization`, `make ir-sum`, `make em-check`, `make channel-congestion` | own checks on the routed levels and the sign-off results; `TOP_VARIANT=eco TOP_SIGNOFF=build/signoff/vsc_eco` points them at the top's ECO |
 | `make top-place`, `make top` | top flow to placement, or to the end |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, chains, layers, supplies |
 | `make four-state` | four-state reset simulation of the RTL in Icarus |
