@@ -86,6 +86,22 @@ top-eco:
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-route do-finish do-gds
 
+# a second, incremental round on the routed ECO and sign-off's extraction of
+# it: the repair again, and a delay cell at each hold endpoint that the repair
+# leaves. a listing pass names the changed nets, whose wires go before the
+# incremental global route starts.
+.PHONY: top-eco-parasitics top-eco2
+top-eco-parasitics:
+	signoff run signoff/vsc.toml -D variant=eco --only parasitics --out build/signoff/vsc_eco_base
+
+top-eco2: ECO_PARASITICS = build/signoff/vsc_eco_base/parasitics
+TOP_ECO2 = $(TOP_FLOW) FLOW_VARIANT=eco2 ECO_FROM=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_channels.tcl ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco2_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+top-eco2:
+	rm -f build/vsc/eco2_changed_nets.txt
+	$(TOP_ECO2) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
+	$(TOP_ECO2) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
+
 top-place:
 	$(TOP_FLOW) place
 

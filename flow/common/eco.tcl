@@ -3,9 +3,10 @@ source $::env(REPO_FLOW)/common/eco_parasitics.tcl
 source $::env(REPO_FLOW)/common/eco_netlist.tcl
 set eco_start [clock seconds]
 
-# routed database of the base variant beside this one
+# routed database of the variant beside this one that ECO_FROM names (base)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set routed [file join [file dirname $::env(RESULTS_DIR)] base 6_final.odb]
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "base"}]
+set routed [file join [file dirname $::env(RESULTS_DIR)] $eco_from 6_final.odb]
 log_cmd read_db {*}[hier_options] $routed
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -101,6 +102,12 @@ if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)]} {
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+# edits of the level's own after the repair
+if {[info exists ::env(ECO_POST_REPAIR_TCL)]} {
+  foreach script $::env(ECO_POST_REPAIR_TCL) {
+    source $script
+  }
+}
 eco_report "after repair, changed nets estimated"
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] && [lsearch -exact $kept_before [$net getName]] < 0} {
