@@ -1,5 +1,5 @@
 # hold endpoints that the repair leaves (RSZ-0064), each given a delay cell
-# right at its pin. at the top, run 10's ECO left 5 endpoints, the worst
+# right at its pin. at the top, the ECO of run 9 left 5 endpoints, the worst
 # u_reset_ctrl/u_fabric_own_sync/stage1/SCD at -0.101 ns: the head of a scan
 # chain, fed over about 950 um from the scan_in[12] buffer at the die's south
 # edge. the repair's log gives no reason for leaving it. a cell goes only where setup
