@@ -258,13 +258,45 @@ overflow of 2,675 instead of 18,541::
 At 14 threads the detailed route went from 28,376 violations at its first
 iteration to 4,198 and then 1,190, 835, 738 and on down.
 
+Fifth try. Two changes went in after the fourth try's detailed route had
+been stopped. ``flow/common/clock_leaves.tcl`` splits each clock leaf whose
+registers span more than 1 mm (half the perimeter of their box), and
+``ECO_REROUTE=1`` destroys every signal wire and guide after the repair and
+hands the repaired placement to the flow's own route stage, global route
+included (``make top-eco``). The global route of that placement first ended
+with a total overflow of 14 after 30 extra iterations at Metal2 0.25; with
+Metal2 at 0.2 and 60 iterations (``flow/common/fastroute.tcl``,
+``GLOBAL_ROUTE_ARGS``) it had no overflow after 96 s, with 5,483,973 um of
+wire.
+
+The ECO's own log gave, before its changes on sign-off's extraction, setup
+-4.427 ns, hold -0.189 ns, 23 setup and 227 hold endpoints failing. The
+clock leaf split divided two leaves of the distributor's gated write clock
+(``clknet_3_0_1`` and ``clknet_3_2_1``, two buffers added), but
+``u_distributor/win_bank[4]`` (y = 703 um) stayed on one leaf with the
+window address registers near y = 1,400 um, since that group spans about
+800 um. The repair fixed 70 slew, 17 fanout and 187 capacitance misses (37
+cells resized, 188 buffers in 225 nets), setup at 11 endpoints and hold at
+304 endpoints with 328 delay cells; it left 5 hold endpoints (RSZ-0064),
+the worst ``u_reset_ctrl/u_fabric_own_sync/stage1/SCD`` at -0.101 ns. Its
+estimate afterwards was setup +0.315 ns and hold -0.101 ns with 5 endpoints
+failing, 518 cells inserted (328 ``dlygate4sd3_1``, 186 ``buf_1``, 2
+``buf_2``, 2 ``buf_16``) and 154 resized, the largest legalization move
+146.2 um. The detailed route went from 40,451 violations at its first
+iteration to 0, the antenna repair then found 55 violations and inserted 69
+diodes, the detailed route ended again at 0, and the GDS merged.
+
+That database was not signed off: the machine that ran it was replaced
+before its sign-off, and the database and logs went with it. The figures
+above were read off its logs before then; no tool lines of it are kept.
+
 Not done
 --------
 
-The ECO has no routed database, so run 9 is the top's best routed database
-and its sign-off the top's figures. A next ECO needs the changed nets known
-before the router's session starts, for example from a first pass of the
-same deterministic repair that only lists them, so that their wires can be
-destroyed first. The clock slew and the hold misses at ``scan_in[17]`` need
-the distributor's gated leaf to be split by distance, which no script does
-yet.
+The ECO's routed database was lost before its sign-off, so run 9 is the
+top's last signed-off database. ``flow/common/hold_pins.tcl`` puts a delay
+cell at each hold endpoint that the repair leaves (``make top-eco2``, a
+second, incremental round); on run 9's database a listing pass fixed 4 of
+the 5 endpoints in its estimate (-0.101 to -0.016 ns), but that round has
+not been routed. ``u_distributor/win_bank[4]`` needs a leaf span below
+800 um to leave the window address registers' leaf.
