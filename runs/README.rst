@@ -40,6 +40,9 @@ top, run 9 crossings hold CTS           -0.205       not read     1,897 left glo
 top, run 9 Metal2 at 0.25 global route  -3.335       -59.33       -0.384     0         not run    no repair at global   ``top_route9.rst``
 top, run 9 route          GDS           -3.25        -33.98       -0.100     0         0 router   49.5% of spine        ``top_route9.rst``
 top, run 9 sign-off       sign-off      -4.427       -54.26       -0.122     n/a       drc pass   49.5% of spine        ``top_route9.rst``
+lane, run 10 sign-off     sign-off      +0.055       0.0          +0.147     n/a       drc pass   51.8% of core         ``signoff_e2e.rst``
+top, run 10 route         GDS           -0.00        -0.00        not read   0         0 router   48.6% of spine        ``signoff_e2e.rst``
+top, run 10 sign-off      sign-off      -0.739       -4.58        -0.095     n/a       drc pass   48.6% of spine        ``signoff_e2e.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
 bench, run time           RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``bench_speed.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
@@ -64,12 +67,14 @@ its 90 failing setup endpoints, and its hold the fast corner's. The top's first
 sign-off gives the sum over its 128 failing setup endpoints in func, and its
 worst hold of any mode, which is in shift at the slow corner.
 Run 9's sign-off row gives the sum over its 23 failing setup endpoints and
-its worst hold of any mode, in shift at the fast corner.
+its worst hold of any mode, in shift at the fast corner. Run 10 is the one
+``make signoff`` from a clean checkout; its sign-off row gives the sum over
+its 11 failing setup endpoints and its worst hold, at the fast corner.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` (the second lane
 sign-off) and holds the figures that later runs are compared with.
 
-Pictures: ``vsc_route.png`` (the routed top of run 9, lanes drawn from their abstract), ``vsc_congestion.png`` (global-route demand over capacity of the same run by layer, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the first routed lane), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
+Pictures: ``vsc_route.png`` (the routed top of run 10, lanes drawn from their abstract), ``vsc_congestion.png`` (global-route demand over capacity of the same run by layer, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane after its ECO, run 10), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,
 the spine and the top's TopMetal2 straps; the lanes are drawn from their
 abstract, which has no cells). Both were drawn by ``scripts/layout_picture.py``

@@ -11,33 +11,33 @@ holding a sliding window of four elevation slices in four two-port
 
 ![Top after routing](runs/vsc_route.png)
 
-The routed top (run 9): the spine between the lane columns, the channels
-between the lanes at mid-height and the TopMetal2 straps over the lanes,
-which are drawn from their abstract. `runs/vsc_lane_route.png` shows a routed
-lane.
+The routed top (run 10, built by `make signoff`): the spine between the lane
+columns, the channels between the lanes at mid-height and the TopMetal2
+straps over the lanes, which are drawn from their abstract.
+`runs/vsc_lane_route.png` shows the routed lane after its ECO.
 
-**The design is not signed off.** The lane's ECO database (`make lane-eco`
-on the frozen RTL's build) passes every group of a whole `signoff run` but
-mutants (24 of 30, `runs/lane_eco.rst`), so its verdict is SIGNOFF OPEN.
+**The design is not signed off.** `make signoff` has run once end to end as
+one command, in a clean clone of commit 5f6e722 (run 10,
+`runs/signoff_e2e.rst`): both levels from RTL to GDS, the lane's ECO, the
+hand-off views, `signoff run` whole on both levels and every own check.
 
-The top's second build (run 9, `runs/top_route9.rst`) routes with no
-global-route overflow and no router violation. Its sign-off passes routing,
-lvs, antenna, ir, drc and every other layout group, with the fixes that the
-first top sign-off called for: sign-off's via resistance and the measured
-wire capacitance in the flow's estimates, hold repair across the crossings
-with the fabric tree delayed to the core tree's mean arrival, slit trunks
-with whole taps, pins clear of the supply via stacks, a TopMetal1 stripe of
-the other rail under each spine trunk, and reset bounds that count from the
-ideal edge. It still fails on slack, electrical and clocks, because the
-flow's repair after global route had to be left out (its incremental reroute
-did not end in three tries). The ECO that repairs these misses on sign-off's
-extraction (`make top-eco`) has not yet given a routed database. Each miss
+The lane's ECO database passes every group of its sign-off but mutants (24
+of 30), so its verdict is SIGNOFF OPEN.
+
+The top (run 10) routes with no global-route overflow and no router
+violation, and its sign-off passes drc, lvs, routing, antenna, ir, power,
+gatesim, equiv, rtl, mutants, bench, goals and every other layout and
+constraint group. It is open on slack (setup -0.739 ns at slow in func and
+mbist, 11 endpoints; hold -0.095 ns at fast), electrical (81 slew and 88
+capacitance misses at slow) and clocks (281.3 ps of clock slew on 10 pins),
+because the flow's repair after global route is left out (its incremental
+reroute did not end, `runs/top_route9.rst`); levels is open since the lane
+is; and record failed in that run, since `runs/signoff.csv` had no row for
+the top, which a separate `--record` run has since written (see the run
+record). The ECO that repairs these misses on sign-off's extraction
+(`make top-eco`) is not part of `make signoff`; on run 9 it gave a routed
+database that was lost with its machine before its sign-off. Each miss
 stands in `signoff/pending` with its figure.
-
-`make signoff`, which rebuilds both levels from a clean checkout and runs
-both sign-offs and the own checks, has not yet run end to end as one command;
-its parts have each been run on their own (`runs/lane_eco.rst`,
-`runs/top_route9.rst`).
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
 Every figure below names the run behind it; the records are in `runs/`.
 
@@ -49,19 +49,19 @@ Every figure below names the run behind it; the records are in `runs/`.
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.00 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` |
 | Placed setup, slow corner | within about 5% of the period | lane -0.46 ns (26fc9f0), top -0.22 ns | `runs/rtl_timing_pass.rst` |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build); top -4.427 ns in func and mbist (23 endpoints, run 9 without the repair after global route), flat across the hierarchy -4.604 ns | `runs/lane_eco.rst`, `runs/top_route9.rst` |
-| Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top (run 9) -0.094 ns at fast in func (13 endpoints) and -0.122 ns in shift (61 endpoints), from `scan_in[17]` into a late clock leaf; run 8 missed shift hold between the trees by 1.193 ns | `runs/lane_eco.rst`, `runs/top_route9.rst` |
-| Routing | no violation | lane: 0 router violations, routing, lvs and drc pass; top (run 9): no global-route overflow, 0 router violations, and routing, lvs, antenna and drc pass | `runs/lane_eco.rst`, `runs/top_route9.rst` |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.055 ns after its ECO (was -0.791 ns on the second build), the same in run 10; top -0.739 ns in func and mbist (11 endpoints, run 10 without the repair after global route; run 9 -4.427 ns), flat across the hierarchy -0.859 ns | `runs/lane_eco.rst`, `runs/signoff_e2e.rst` |
+| Hold, every corner | closed | lane +0.147 ns at fast after its ECO; top (run 10) -0.095 ns at fast in every mode (7 endpoints in func, 37 in shift) and -0.077 ns at slow in shift (1 endpoint); flat across the hierarchy -0.364 ns at slow | `runs/lane_eco.rst`, `runs/signoff_e2e.rst` |
+| Routing | no violation | lane: 0 router violations, routing, lvs and drc pass; top (run 10): no global-route overflow, 0 router violations, and routing, lvs, antenna and drc pass | `runs/lane_eco.rst`, `runs/signoff_e2e.rst` |
 | Utilization, lane | 53% | 51.76% (ECO database of the frozen RTL); the frozen outline gives 52.9% | `make utilization`, specification (RTL freeze) |
-| Utilization, top logic region | 50% | 49.48% of the 495.84 um spine less the band, routed (run 9); the outline at RTL freeze (specification) gives 472.80 um from the area after the tree, not built | `make utilization`, `runs/top_route9.rst` |
+| Utilization, top logic region | 50% | 48.59% of the 495.84 um spine less the band, routed (run 10); the outline at RTL freeze (specification) gives 472.80 um from the area after the tree, not built | `make utilization`, `runs/signoff_e2e.rst` |
 | Channels between lanes | at most 40 um | 39.9 um | `make utilization` |
-| Scan chains | at most 2,000 flops | lane 3 chains of 1,621 (4,863 flops); top 18 chains, the lanes' 12 and 6 of its own (852 to 1,260), 26,194 flops, all shift without mismatch | `make scan-shift-final`, `runs/top_signoff.rst` |
-| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.963% and VSS 0.896%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.3 mW, run 9); the top's own drops, VDD 0.700% and VSS 0.683%, meet its 0.8% share | `make ir-sum`, `runs/top_route9.rst` |
-| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 42.2% (Metal1 VDD rail in the spine, run 9) | `make em-check`, `runs/top_route9.rst` |
+| Scan chains | at most 2,000 flops | lane 3 chains of 1,621 (4,863 flops); top 18 chains, the lanes' 12 and 6 of its own (852 to 1,260), 26,194 flops, all shift without mismatch | `make scan-shift-final`, `runs/signoff_e2e.rst` |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 1.041% and VSS 1.014%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 239.3 mW, run 10); the top's own drops, VDD 0.763% and VSS 0.778%, meet its 0.8% share | `make ir-sum`, `runs/signoff_e2e.rst` |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 40.2% (Metal1 VSS rail in the spine, run 10) | `make em-check`, `runs/signoff_e2e.rst` |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,719 logic cells, 4,916 flops at `WEIGHT_BITS` = 6 (frozen RTL) | `make synth-count` |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,031 logic cells, 6,738 flops | `make synth-count` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, lane sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), control 20 of 20 (passes); lane 24 of 30 (80%), control 17 of 20; no lane survivor changes what the top's ports show (`signoff/pending`) | top `--only` run of this commit, lane sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), control 20 of 20 (passes); lane 24 of 30 (80%), control 17 of 20; no lane survivor changes what the top's ports show (`signoff/pending`) | sign-off of run 10 at both levels (`runs/signoff_e2e.rst`) |
 
 What is open stands in `signoff/pending`, one row per miss, with its figure.
 The top's four surviving mutants were studied against an unmutated copy at
