@@ -10,6 +10,11 @@ change at the outline fixed at RTL freeze (the input side fenced north during
 global placement, shared tie cells and the repair after global route), which
 was read against the requirements and rerun through global route before it
 was built to GDS. T1, T3 and T4 are fixed, and the others stay open as each row says.
+Rows T7 to T12 come from the review of the pin change that followed the top's
+first detailed route at the frozen outline (scan pins by side, channel pins
+by destination, and a second electrical repair after global route). It read
+the change and a global placement of it before the change was built through
+global route.
 
 Runs named ``+test=NAME`` are runs of the top-level testbench, and ``make``
 targets are the project's own flow runs and scripts.
@@ -261,3 +266,52 @@ targets are the project's own flow runs and scripts.
        repaired on the final route only (390 diodes), and was not kept, as
        T5.
      - diode count of try I at global route
+   * - T7
+     - The channel pins were sorted on the port buffers, which global
+       placement leaves beside the pins first given, so the order followed
+       the old name order (4,615 crossing pairs of 9,870 in the west channel
+       against 2,146 in name order).
+     - high
+     - The sort now looks through each port buffer to the cells behind it,
+       and each buffer moves to the place of the buffer that served its new
+       slot (``flow/vsc/channel_pins.tcl``).
+     - ``make channel-congestion`` on the global route (``runs/top_outline.rst``)
+   * - T8
+     - The top's own chains are stitched after the pins are placed, and five
+       of their six heads lay west of the band while their pins were east of
+       it, so 7 of their 12 port nets crossed the band at the die edge.
+     - high
+     - After stitching, ``flow/vsc/scan_pins.tcl`` places each pin of bits
+       17:12 on the side of its end flop, with its port buffer beside it.
+     - the top's detailed route (``runs/top_outline.rst``)
+   * - T9
+     - Sentences of the floorplan and integration documents misstated the
+       new pins, and the chain table was from an early placement.
+     - low
+     - Reworded, and the chain table now takes its figures from the
+       placement of try K2.
+     - this document's sources
+   * - T10
+     - The floorplan check held every scan, clock and test pin to the whole
+       south spine, band included.
+     - low
+     - The check now holds bits 5:0 west of the band and keeps every pin but
+       the beam-sum bus out of the band. It fails on try K2's placement,
+       where the west lanes' scan pins were east of the band.
+     - ``make floorplan-check``
+   * - T11
+     - The second electrical repair after global route is not followed by a
+       timing repair, and both routes wrote one congestion report.
+     - low
+     - The slack after the second route is reported in the log and judged by
+       sign-off. The first route's report has its own name.
+     - sign-off slack
+   * - T12
+     - The west lanes' chains are named by number in the pin script, and a
+       channel port without a net or with a pin across the channel's edge
+       would fail or be skipped without a clear message.
+     - low
+     - A port without a net now stops the flow with its own message. The
+       chain numbers follow the RTL's lane connections (``scan_in[5:0]`` to
+       lanes 0 and 1), which the floorplan check now holds.
+     - ``make floorplan-check``

@@ -326,10 +326,28 @@ map has no gcell over in either.
 Pins
 ~~~~
 
-``flow/vsc/pins.tcl`` places the top's pins in groups, each centred in its
-span on the slots that no supply via or supply wire on the pins' layers
-touches within 2 um of the edge. Horizontal edges use Metal2 and Metal4, the east and west edges Metal3
-and Metal5, and each position takes one pin on each layer.
+``flow/vsc/pins.tcl`` places the top's pins in groups, each spread evenly
+over its span, 1 um clear of the span's ends, on the slots that no supply
+via or supply wire on the pins' layers touches within 2 um of the edge. A
+channel group packed on consecutive tracks held more nets per gcell than the
+adjusted Metal3 and Metal5 capacity, so that global routing moved them
+between rows at the die edge. Horizontal edges use Metal2 and Metal4, the east and west edges Metal3
+and Metal5, and each position takes one pin on each layer. The scan pins of
+the west lanes (bits 5:0) are placed west of the bus band, so that their
+nets do not run along the die edge through the band's pins. The top's own
+chains (bits 17:12) are stitched after global placement, and
+``flow/vsc/scan_pins.tcl`` then places each of their pins on the side of the
+band where its end flop lies, with its port buffer beside it.
+
+After global placement, ``flow/vsc/channel_pins.tcl`` reassigns the channel
+pins to the same slots in the order of their destinations. Each port's
+destination is the mean position of the cells behind its port buffer. Nets
+that leave the channel northward take the northern slots, the one nearest
+the pin edge first, and nets that leave southward take the southern slots in
+the same way, so that few nets cross in the channel. Each port buffer moves
+to the place of the buffer that served its new slot. The order therefore
+follows placement, and the integration notes give the channel spans, not
+single pin positions.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +358,7 @@ and Metal5, and each position takes one pin on each layer.
      - Span (um)
      - Pitch
      - Pins
-   * - ``reg_``, then ``in_``
+   * - ``reg_``, ``in_``
      - west
      - west channel, 1,780.38 to 1,820.28
      - 0.42
@@ -360,16 +378,21 @@ and Metal5, and each position takes one pin on each layer.
      - band, 1,586.88 to 1,667.04
      - 0.48
      - 257
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``, bits 17:12 with their end flop to the west
+     - south
+     - west logic strip, 1,390.56 to 1,488.72
+     - 1.92
+     - 12 to 24
    * - clocks, resets and test
      - south
-     - west logic strip, 1,390.56 to 1,586.88
+     - west logic strip, 1,488.72 to 1,586.88
      - 4.80
      - 6
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[11:6]``, ``scan_out[11:6]``, the rest of bits 17:12
      - south
      - east logic strip, 1,667.04 to 1,863.36
      - 1.92
-     - 24
+     - 12 to 24
 
 Scan chains
 -----------
@@ -393,19 +416,18 @@ first stage of a synchronizer has its last other flop moved to its end.
      - Chains
      - Longest
    * - lane
-     - 4,525 (``core_clk``)
+     - 4,863 (``core_clk``)
      - 3 on ``scan_in[2:0]``
-     - 1,509
+     - 1,621
    * - top
-     - 4,210 (``core_clk``), 1,696 (``fabric_clk``)
-     - 3 and 1 on ``scan_in[11:8]``
-     - 1,696
+     - 5,038 (``core_clk``), 1,704 (``fabric_clk``)
+     - 4 on ``scan_in[17:14]``, 2 on ``scan_in[13:12]``
+     - 1,260
 
 The lane's flops do not fit two chains of 2,000, so the lane has three
-chains. The lane figures are from the CI run at commit 45ad584 and the top
-figures from the first top placement, which had four chains on the top's
-ports before they moved to bits 17:12; the top has not been placed with six
-ports since.
+chains. The lane figures are from ``make scan-shift-final`` of run 10 and the
+top figures from ``make floorplan-check`` on the placement of try K2
+(``runs/top_outline.rst``).
 
 Clock trees
 -----------

@@ -248,7 +248,10 @@ Pins
 
 Every signal pin is 0.2 um wide and 1.0 um deep, and each position along an
 edge takes one pin on each of the edge's two layers. The exact positions are
-in the LEF.
+in the LEF. The order of the channel pins follows each build's placement, and
+the side of each of ``scan_in[17:12]`` and ``scan_out[17:12]`` follows its
+chain's end flop, so the LEF of each hand-off is the reference for the chip's
+routes to them.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +263,7 @@ in the LEF.
      - Layers
      - Pitch
      - Pins
-   * - ``reg_``, then ``in_``
+   * - ``reg_``, ``in_`` (order by destination)
      - west
      - west channel, y = 1,780.38 to 1,820.28
      - Metal3, Metal5
@@ -284,18 +287,24 @@ in the LEF.
      - Metal2, Metal4
      - 0.48
      - 257
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``, and of bits 17:12 those whose end flop is west of the band
+     - south
+     - west strip, x = 1,390.56 to 1,488.72
+     - Metal2, Metal4
+     - 1.92
+     - 12 to 24
    * - clocks, resets, ``scan_en``, ``test_mode``
      - south
-     - west strip, x = 1,390.56 to 1,586.88
+     - west strip, x = 1,488.72 to 1,586.88
      - Metal2, Metal4
      - 4.80
      - 6
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[11:6]``, ``scan_out[11:6]``, and the rest of bits 17:12
      - south
      - east strip, x = 1,667.04 to 1,863.36
      - Metal2, Metal4
      - 1.92
-     - 36
+     - 12 to 24
 
 Keep-outs
 ~~~~~~~~~

@@ -50,6 +50,9 @@ lane, outline sign-off    sign-off      +0.485       0.0          +0.129     n/a
 top, outline try A        global route  not read     not read     not read   27        not run    52.2% after the tree  ``top_outline.rst``
 top, outline try B        global route  not read     not read     not read   0         not run    50.1% after the tree  ``top_outline.rst``
 top, outline try F        global route  +0.05        not read     -0.14      0         not run    50.4% of spine        ``top_outline.rst``
+top, outline try F route  detail route  not read     not read     not read   0         0 1st pass not read              ``top_outline.rst``
+top, outline try K2       global route  -0.00        not read     -0.01      0         not run    50.35% of spine       ``top_outline.rst``
+top, outline try N        global route  +0.28        not read     -0.00      0         not run    not read              ``top_outline.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit

@@ -338,10 +338,93 @@ Detailed route of try F
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Try F's database went on to detailed routing at 12 threads (``make top``).
-Its first iterations went from 19,900 violations to 59 by the sixth, on
-4,561,457 um of wire (Metal2 1,375,827, Metal3 1,266,338, Metal4 1,579,911,
-Metal5 339,381) and 236,138 vias. At the time of this record it was in the
-router's seventh iteration, still at 59 violations.
+Its first iterations went from 28,309 violations to 59 by the sixth, in 33
+minutes. The seventh iteration, the router's first on the guides' tiles,
+then ran for 1 h 59 min on one thread and ended where it began::
+
+    [INFO DRT-0195] Start 7th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 59.
+    [INFO DRT-0267] cpu time = 01:56:43, elapsed time = 01:59:34, memory = 2677.54 (MB), peak = 3261.52 (MB)
+
+The route was clean after the eleventh iteration (2 h 46 min in all), and
+the router's antenna check then found 81 violations, so the flow placed 88
+diodes and began a second detailed route, which was stopped with the session.
+The 15 violations left after the eighth iteration all lay in the pin field
+of ``bsum_in_data`` at the south edge (x = 1,611 to 1,642 um, y = 1 to 5 um),
+shorts and spacing on Metal2 and Metal3 between ``bsum_in_data`` nets and
+``scan_in[3]`` and ``scan_in[4]``::
+
+    violation type: Short
+        srcs: net:scan_in[4] net:bsum_in_data[184]
+        bbox = (1640.5400, 1.5800) - (1640.7400, 1.7800) on Layer Metal3
+
+Those two chains belong to lane 1 (south-west), but every scan pin stood east
+of the band, so their nets ran west along the die edge through the band's
+pins, where every Metal2 and Metal4 track holds a pin.
+
+Pins after the first detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three pin changes followed from try F's route and the channel check, each
+judged at global route on try K2's settings at 10 threads:
+
+- Try L placed the scan pins of lanes 0 and 1 west of the band and reordered
+  the channel pins after global placement by the mean position of the cells
+  on each port's net. A review of the change found that those cells were the
+  port buffers, which global placement leaves beside the first pin order, so
+  the reorder followed the old order (findings T7 to T12 in the design
+  review). Try L's channel check had 12 gcells over.
+- Try M looked through the port buffers to the cells behind them, moved each
+  buffer with its slot, and placed the pins of the top's own chains on the
+  side of their end flops after stitching. The channel's mouth cleared, and
+  6 gcells were over at the die edge, where the pins stood on consecutive
+  tracks and held more nets a gcell row than the adjusted tracks.
+- Try N spread each pin group evenly over its span. One gcell was left over,
+  Metal5 at the mouth with 17 nets on 16.15 tracks. The guides there include
+  the antenna repair's jumpers, which lift long channel nets onto Metal5
+  beside their gates. Routed again from try N's database, the guides had 2
+  Metal5 gcells over before the antenna repair and none after a repair with
+  diodes only (worst Metal5 0.991), which the flow now uses.
+
+Try L also ran the second electrical repair after the reroute, which took
+the output FIFO net to ``vox_addr[15]``'s register from 3.06 ns of slew to
+within the limit. From try L on, no slew or capacitance violator was left on
+the global route's estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 30
+
+   * - Try
+     - Change
+     - Setup (ns)
+     - Hold (ns)
+     - Channel check (gcells over)
+   * - K2
+     - as committed before
+     - -0.00
+     - -0.01
+     - 4 (try F's figure)
+   * - L
+     - scan by side, channel order by port buffer
+     - +0.24
+     - -0.04
+     - 12
+   * - M
+     - order through the buffers, top chains by side
+     - +0.03
+     - -0.02
+     - 6, die edge
+   * - N
+     - pins spread over their spans
+     - +0.28
+     - -0.00
+     - 1, Metal5 at the mouth
+   * - N, rerouted
+     - antenna diodes only
+     - not read
+     - not read
+     - 0
 
 Not done
 ~~~~~~~~

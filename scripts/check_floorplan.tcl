@@ -285,6 +285,7 @@ if {$level eq "vsc"} {
     vox_ [list east $lane_height [expr {$lane_height + $channel}]] \
     bsum_in_ [list south $band_west $band_east] \
     bsum_out_ [list north $band_west $band_east] \
+    west_scan [list south $spine_west $band_west] \
     other [list south $spine_west $spine_east]]
   set misplaced [dict create]
   foreach bterm [$block getBTerms] {
@@ -295,6 +296,9 @@ if {$level eq "vsc"} {
         set group $prefix
       }
     }
+    if {[regexp {^scan_(in|out)\[[0-5]\]$} [$bterm getName]]} {
+      set group west_scan
+    }
     lassign [dict get $spans $group] edge low high
     dict incr misplaced $group 0
     foreach bpin [$bterm getBPins] {
@@ -304,6 +308,10 @@ if {$level eq "vsc"} {
           east {set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $low && [$box yMax] <= $high}]}
           south {set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $low && [$box xMax] <= $high}]}
           north {set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $low && [$box xMax] <= $high}]}
+        }
+        # only the beam-sum bus may use the band
+        if {$group ni {bsum_in_ bsum_out_} && [$box xMax] > $band_west && [$box xMin] < $band_east} {
+          set ok 0
         }
         if {!$ok} {
           dict incr misplaced $group

@@ -1,18 +1,4 @@
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
-
-# spine, bus band and channels
-set lane_width $::env(LANE_WIDTH)
-set lane_height $::env(LANE_HEIGHT)
-set spine_west $lane_width
-set spine_east [expr {$die_width - $lane_width}]
-set band_west [expr {($spine_west + $spine_east - $::env(BUS_BAND)) / 2}]
-set band_east [expr {($spine_west + $spine_east + $::env(BUS_BAND)) / 2}]
-set channel_south $lane_height
-set channel_north [expr {$lane_height + $::env(LANE_CHANNEL)}]
+source $::env(REPO_FLOW)/vsc/pin_groups.tcl
 
 proc ports {pattern} {
   set names {}
@@ -22,97 +8,6 @@ proc ports {pattern} {
     }
   }
   return [lsort -dictionary $names]
-}
-
-# pins go in order from the low end of a span, one to each track and layer in
-# turn, and the group is centred in the span. Pins on two layers share a track
-# position, which place_pin refuses, so the shapes are drawn directly, at the
-# layers' minimum width of 0.2 um, since on neighbouring tracks a wider pin
-# leaves less than the minimum spacing.
-# supply shapes within 2 um of an edge that can touch a pin, vias and wires
-# on the pins' layers, as {low high} spans along it. a pin under a strap's via
-# stack shorts to it, and the router does not see that.
-proc supply_spans {edge layers} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(2.0 * $dbu)}]
-  set clearance [expr {round(0.5 * $dbu)}]
-  set spans {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] ni $layers} {
-          continue
-        }
-        switch $edge {
-          south {set near [expr {[$box yMin] < [$die yMin] + $reach}]}
-          north {set near [expr {[$box yMax] > [$die yMax] - $reach}]}
-          west {set near [expr {[$box xMin] < [$die xMin] + $reach}]}
-          east {set near [expr {[$box xMax] > [$die xMax] - $reach}]}
-        }
-        if {!$near} {
-          continue
-        }
-        if {$edge in {south north}} {
-          lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
-        } else {
-          lappend spans [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
-        }
-      }
-    }
-  }
-  return $spans
-}
-
-proc place_group {names edge layers low high pitch} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set length [expr {round(1.0 * $dbu)}]
-  set half_width [expr {round(0.10 * $dbu)}]
-  set spans [supply_spans $edge $layers]
-
-  # free slots along the span, clear of the supply shapes
-  set free {}
-  set first [expr {int(ceil($low / $pitch))}]
-  set last [expr {int(floor($high / $pitch))}]
-  for {set slot $first} {$slot <= $last} {incr slot} {
-    set position [expr {round($slot * $pitch * $dbu)}]
-    set clear 1
-    foreach span $spans {
-      if {$position + $half_width > [lindex $span 0] && $position - $half_width < [lindex $span 1]} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      lappend free $position
-    }
-  }
-  set slots [expr {([llength $names] + [llength $layers] - 1) / [llength $layers]}]
-  if {$slots > [llength $free]} {
-    utl::error FLW 912 "[llength $names] pins do not fit between $low and $high"
-  }
-  set offset [expr {([llength $free] - $slots) / 2}]
-  set index 0
-  foreach name $names {
-    set position [lindex $free [expr {$offset + $index / [llength $layers]}]]
-    set layer [[ord::get_db_tech] findLayer [lindex $layers [expr {$index % [llength $layers]}]]]
-    switch $edge {
-      west {set box [list [$die xMin] [expr {$position - $half_width}] [expr {[$die xMin] + $length}] [expr {$position + $half_width}]]}
-      east {set box [list [expr {[$die xMax] - $length}] [expr {$position - $half_width}] [$die xMax] [expr {$position + $half_width}]]}
-      south {set box [list [expr {$position - $half_width}] [$die yMin] [expr {$position + $half_width}] [expr {[$die yMin] + $length}]]}
-      north {set box [list [expr {$position - $half_width}] [expr {[$die yMax] - $length}] [expr {$position + $half_width}] [$die yMax]]}
-    }
-    set pin [odb::dbBPin_create [$block findBTerm $name]]
-    odb::dbBox_create $pin $layer {*}$box
-    $pin setPlacementStatus FIRM
-    incr index
-  }
 }
 
 # west channel: register port and input stream
@@ -125,7 +20,12 @@ place_group [ports vox_*] east {Metal3 Metal5} $channel_south $channel_north 0.4
 place_group [ports bsum_in_*] south {Metal2 Metal4} $band_west $band_east 0.48
 place_group [ports bsum_out_*] north {Metal2 Metal4} $band_west $band_east 0.48
 
-# clocks, resets and test west of the band, scan east of it
+# scan on the side of its lanes, so that no chain runs through the band's
+# pins. the top's own chains are stitched after placement, and their pins
+# move to the side of their end flops then.
+place_group [chains 0 5] south {Metal2 Metal4} $spine_west $split 1.92
+place_group [chains 6 17] south {Metal2 Metal4} $band_east $spine_east 1.92
+
+# clocks, resets and test between the west scan pins and the band
 place_group {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode} south {Metal2 Metal4} \
-  $spine_west $band_west 4.8
-place_group [concat [ports scan_in*] [ports scan_out*]] south {Metal2 Metal4} $band_east $spine_east 1.92
+  $split $band_west 4.8

@@ -10,13 +10,20 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design_helper
 repair_timing_helper
-# the delay cells load the nets that they join, which left one output FIFO
-# net at 3.26 ns of slew against 2.51
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_1.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# a net that timing repair unbuffers has no route, so its wire is unseen
+# until the placement is routed again. slew and capacitance are repaired once
+# more on the new route.
+estimate_parasitics -global_routing
 repair_design_helper
 detailed_placement
 check_placement -verbose
 global_connect
-
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
