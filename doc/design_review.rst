@@ -9,7 +9,7 @@ the changed plan. Rows T1 to T6 come from the review of the top's floorplan
 change at the outline fixed at RTL freeze (the input side fenced north during
 global placement, shared tie cells and the repair after global route), which
 was read against the requirements and rerun through global route before it
-was built to GDS. T1, T3 and T4 are fixed, and the others stay open as each row says.
+was built to GDS. T1 to T4 are fixed, and the others stay open as each row says.
 Rows T7 to T12 come from the review of the pin change that followed the top's
 first detailed route at the frozen outline (scan pins by side, channel pins
 by destination, and a second electrical repair after global route). It read
@@ -227,11 +227,16 @@ targets are the project's own flow runs and scripts.
        ``bsum_out_valid`` on trunk nets up to 1.5 mm from their buffer (175 to
        444 ps of clock slew), which the leaf split never reaches.
      - medium
-     - Open. ``repair_clock_nets -max_wire_length 300`` after the split
-       (try H) buffered 83 clock nets, raised the delay cells after the tree
-       from 1,215 to 2,048 and left setup at -0.28 ns at global route, so it
-       was dropped. Registers on trunk nets need a split of their own.
-     - sign-off clock slew (``vsc:clocks`` in the pending list)
+     - ``repair_clock_nets -max_wire_length 300`` after the split (try H)
+       buffered 83 clock nets, raised the delay cells after the tree from
+       1,215 to 2,048 and left setup at -0.28 ns at global route, so it was
+       dropped. Registers on a trunk net over 150 um from its buffer now get
+       a buffer of their own beside them (``flow/common/clock_leaves.tcl``,
+       ``CLOCK_TRUNK_REACH``). On try N's tree it added 124 buffers, and the
+       clock pins over 150 ps at the typical corner on placement parasitics
+       went from 6 (worst 445 ps at ``u_passthrough/bsum_out_valid``) to none
+       (worst 133 ps).
+     - sign-off clock slew of the release run
    * - T3
      - The repair after global route repairs hold on the first route, and the
        second route leaves -0.17 ns on 87 endpoints that nothing repairs.

@@ -458,6 +458,15 @@ At the top, the lanes' views carry that insertion delay, and the tree builder
 uses it to clock each lane's ``core_clk`` pin earlier than the top's own
 registers. ``fabric_clk`` reaches only the top's registers in the spine.
 
+Two kinds of register see a long clock wire in the builder's tree at the
+top, and both are mended before the repair after the tree
+(``flow/common/clock_leaves.tcl``). A leaf whose registers span more than
+600 um (half the perimeter of their box, ``CLOCK_LEAF_SPAN``) is cut into
+groups, and each group but the one nearest the leaf buffer gets a copy of
+that buffer at its centre. Registers hung on a trunk net more than 150 um
+from its buffer (``CLOCK_TRUNK_REACH``) get a ``sg13g2_buf_4`` of their own
+beside them, fed from the trunk.
+
 Checks
 ------
 

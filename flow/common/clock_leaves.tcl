@@ -204,6 +204,74 @@ foreach net $nets {
   incr split
 }
 utl::info FLW 951 "$split clock leaves split over $span_limit um, $added leaf buffers added"
+
+# registers that the tree builder hangs on a trunk net, far from its buffer,
+# see the slew of the whole trunk wire. each group of them gets a buffer of
+# its own beside it, fed from that trunk.
+set reach_limit [expr {([info exists ::env(CLOCK_TRUNK_REACH)] ? $::env(CLOCK_TRUNK_REACH) : 150) * $dbu}]
+set tapped 0
+foreach net $nets {
+  set driver NULL
+  set far {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [leaf_centre $driver] bx by
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] || [$master getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    if {[$inst isBlock] || ![$master isSequential]} {
+      incr other
+      continue
+    }
+    lassign [leaf_centre $iterm] x y
+    if {abs($x - $bx) + abs($y - $by) > $reach_limit} {
+      lappend far $iterm
+    }
+  }
+  if {$other == 0 || [llength $far] == 0} {
+    continue
+  }
+  set index 0
+  foreach group [leaf_groups $far [expr {100 * $dbu}]] {
+    set cx 0
+    set cy 0
+    foreach sink $group {
+      lassign [leaf_centre $sink] x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+    }
+    set name "[[$driver getInst] getName]_tap_$index"
+    utl::info FLW 952 "$name: [llength $group] registers on trunk [$net getName]"
+    if {$dry_run} {
+      incr index
+      continue
+    }
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $tap setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block "[$net getName]_tap_$index"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $tap_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $tap_net
+    }
+    incr tapped
+    incr index
+  }
+}
+utl::info FLW 953 "$tapped trunk taps added for registers over [expr {$reach_limit / $dbu}] um from their buffer"
 if {!$dry_run} {
   global_connect
 }

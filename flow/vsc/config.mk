@@ -83,6 +83,9 @@ export POST_CTS_TCL = $(REPO)/flow/common/post_cts.tcl
 # lie over a millimetre apart on one leaf buffer, whose clock slew then misses
 # the limit. such leaves are split before the repair after the tree.
 export CLOCK_LEAF_SPAN = 600
+# registers on a trunk net over 150 um from its buffer get a buffer of their
+# own, since the trunk's wire gave them up to 445 ps of clock slew
+export CLOCK_TRUNK_REACH = 150
 export POST_CTS_REPAIR_DESIGN = 1
 export CLOCK_BALANCE = fabric_clk core_clk
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
