@@ -9,6 +9,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc/config.mk WORK_HOME=$(CURDIR
 LANE_RESULTS = build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
 LANE_FINAL = build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 TOP_RESULTS = build/vsc/results/ihp-sg13g2/vsc/base
+TOP_VARIANT = eco
 OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: lane-place lane lane-views top-views handoff top-place top floorplan-check floorplan-check-lane floorplan-check-top synth-count
@@ -48,9 +49,9 @@ lane-views:
 	LEVEL=vsc_lane VARIANT=eco CORNER=typ $(OPENROAD) flow/common/views.tcl
 
 top-views:
-	LEVEL=vsc CORNER=slow $(OPENROAD) flow/common/views.tcl
-	LEVEL=vsc CORNER=fast $(OPENROAD) flow/common/views.tcl
-	LEVEL=vsc CORNER=typ $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc VARIANT=$(TOP_VARIANT) CORNER=slow $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc VARIANT=$(TOP_VARIANT) CORNER=fast $(OPENROAD) flow/common/views.tcl
+	LEVEL=vsc VARIANT=$(TOP_VARIANT) CORNER=typ $(OPENROAD) flow/common/views.tcl
 
 # hand-off files of each level: GDS, LEF, Liberty for each corner, netlist,
 # sign-off's SPEF of each corner, the constraints of every mode, the grid
@@ -60,7 +61,7 @@ HANDOFF = build/handoff
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 handoff: lane-views top-views
-	for entry in vsc_lane:eco vsc:base; do \
+	for entry in vsc_lane:eco vsc:$(TOP_VARIANT); do \
 	  level=$${entry%:*}; variant=$${entry#*:}; \
 	  results=build/$$level/results/ihp-sg13g2/$$level/$$variant; \
 	  signoff=build/signoff/$$level; \
@@ -82,36 +83,22 @@ handoff: lane-views top-views
 	tail -n 1 $(HANDOFF)/ir_sum.txt $(HANDOFF)/em_check.txt; \
 	test $$ir -eq 0 && test $$em -eq 0
 
-# sign-off's extraction of the routed top, and the same ECO on it
+# timing and electrical ECO on the routed top, on sign-off's extraction of it
+# (variant eco). the repair times the top's own chain inputs for setup too
+# (VSC_ECO), a delay cell goes on each hold endpoint that the repair leaves,
+# and the changed nets are routed incrementally. a listing pass names them,
+# so that their wires go before the incremental global route starts.
 .PHONY: top-parasitics top-eco
 top-parasitics:
 	signoff run signoff/vsc.toml -D variant=base --only parasitics --out build/signoff/vsc_base
 
-# at the top the ECO repairs hold to 0.02 ns, not the flow's 0.08, which
-# placed many delay cells where sign-off still failed. it first splits the
-# clock leaves over 1 mm, and the repaired placement goes through the flow's
-# own route stage (ECO_REROUTE), since an incremental route did not converge.
 top-eco: ECO_PARASITICS = build/signoff/vsc_base/parasitics
-TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/vsc/eco_channels.tcl $(CURDIR)/flow/common/clock_leaves.tcl" CLOCK_LEAF_SPAN=1000 ECO_REROUTE=1 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_FROM=base VSC_ECO=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 top-eco:
+	rm -f build/vsc/eco_changed_nets.txt
+	$(TOP_ECO) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco run
-	$(TOP_FLOW) FLOW_VARIANT=eco do-route do-finish do-gds
-
-# a second, incremental round on the routed ECO and sign-off's extraction of
-# it: the repair again, and a delay cell at each hold endpoint that the repair
-# leaves. a listing pass names the changed nets, whose wires go before the
-# incremental global route starts.
-.PHONY: top-eco-parasitics top-eco2
-top-eco-parasitics:
-	signoff run signoff/vsc.toml -D variant=eco --only parasitics --out build/signoff/vsc_eco_base
-
-top-eco2: ECO_PARASITICS = build/signoff/vsc_eco_base/parasitics
-TOP_ECO2 = $(TOP_FLOW) FLOW_VARIANT=eco2 ECO_FROM=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_channels.tcl ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco2_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
-top-eco2:
-	rm -f build/vsc/eco2_changed_nets.txt
-	$(TOP_ECO2) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
-	$(TOP_ECO2) RUN_LOG_NAME_STEM=6_0_eco run
-	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 top-place:
 	$(TOP_FLOW) place
@@ -177,11 +164,10 @@ ci-early:
 	signoff run signoff/vsc_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI)/vsc_lane_early
 	signoff run signoff/vsc.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/vsc_early
 
-# own checks on the routed levels and the sign-off runs' results. the top's
-# flow variant and sign-off folder can be named, as for its ECO:
-# make flat-timing TOP_VARIANT=eco TOP_SIGNOFF=build/signoff/vsc_eco
+# own checks on the routed levels and the sign-off runs' results, on the
+# top's ECO unless another flow variant is named (make utilization
+# TOP_VARIANT=base). the channel check reads the base build's global route.
 .PHONY: flat-timing utilization ir-sum em-check scan-shift-final channel-congestion
-TOP_VARIANT = base
 TOP_SIGNOFF = build/signoff/vsc
 TOP_FINAL = build/vsc/results/ihp-sg13g2/vsc/$(TOP_VARIANT)
 
@@ -193,7 +179,7 @@ utilization:
 	LEVEL=vsc ODB=$(TOP_FINAL)/6_final.odb $(OPENROAD) scripts/utilization.tcl
 
 channel-congestion:
-	python3 scripts/channel_congestion.py vsc --guide $(TOP_FINAL)/route.guide --db $(TOP_FINAL)/5_1_grt.odb --out build/congestion/vsc_$(TOP_VARIANT)
+	python3 scripts/channel_congestion.py vsc --guide $(TOP_RESULTS)/route.guide --db $(TOP_RESULTS)/5_1_grt.odb --out build/congestion/vsc_base
 
 ir-sum:
 	python3 scripts/ir_sum.py build/signoff/vsc_lane $(TOP_SIGNOFF)
@@ -225,7 +211,7 @@ lane-signoff:
 
 top-signoff:
 	mkdir -p build/signoff
-	signoff run signoff/vsc.toml --out build/signoff/vsc 2>&1 | tee build/signoff/vsc.log
+	signoff run signoff/vsc.toml -D variant=$(TOP_VARIANT) --out build/signoff/vsc 2>&1 | tee build/signoff/vsc.log
 
 verdicts:
 	grep -H '^SIGNOFF' build/signoff/vsc_lane.log build/signoff/vsc.log
@@ -238,5 +224,7 @@ signoff:
 	$(MAKE) lane-views-base
 	$(MAKE) -j2 top-route lane-closure
 	$(MAKE) top
+	$(MAKE) top-parasitics
+	$(MAKE) top-eco
 	$(MAKE) top-signoff
 	$(MAKE) -k verdicts handoff four-state scan-shift-final flat-timing utilization channel-congestion ir-sum em-check

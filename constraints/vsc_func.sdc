@@ -72,9 +72,10 @@ set_output_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_out*]
 # the flow times the shift paths with this period to repair their hold, but
 # at the heads of the top's own chains (scan_in[17:12]) the 10 ns setup from
 # the port kept the repair from adding delay. those ports carry data only in
-# shift, where sign-off times their setup at 50 ns, so the flow keeps only
-# their hold. the timing views keep both.
-if {[info exists ::env(VSC_FLOW)] && ![info exists ::env(VSC_VIEWS)]} {
+# shift, so the flow keeps only their hold. sign-off also times their setup
+# in func and mbist against both clocks' budgets, so the ECO on the routed
+# top (VSC_ECO) and the timing views keep both.
+if {[info exists ::env(VSC_FLOW)] && ![info exists ::env(VSC_VIEWS)] && ![info exists ::env(VSC_ECO)]} {
   set top_chain_inputs {}
   for {set bit 12} {$bit < 18} {incr bit} {
     lappend top_chain_inputs [get_ports "scan_in\[$bit\]"]

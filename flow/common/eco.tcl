@@ -182,30 +182,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 921 "$touched nets are routed again"
 
-# ECO_REROUTE: every signal wire goes, and the database is written as the
-# tree stage of this variant, so that the flow's own global route, antenna
-# repair and detailed route follow on the repaired placement
-# ('make do-route do-finish'). at the top, the incremental global route
-# overflowed around the changed nets and its detailed route did not converge.
-if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-    $net clearGuides
-  }
-  utl::info FLW 929 "ECO placement written for the flow's route stage, $cleared nets without wires"
-  orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
-  utl::info FLW 922 "ECO took [expr {([clock seconds] - $eco_start) / 60}] minutes"
-  exit
-}
 if {$preview} {
   set handle [open $::env(ECO_CHANGED_NETS) w]
   puts $handle [join $changed "\n"]

@@ -88,7 +88,7 @@ NumPy.
 | `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check and the four-state simulation |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
 | `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`) |
-| `make top-parasitics`, `make top-eco` | the same on the routed top: the ECO splits clock leaves over 1 mm, repairs on sign-off's extraction and hands the repaired placement to the flow's own route stage (flow variant `eco`) |
+| `make top-parasitics`, `make top-eco` | the same on the routed top: the repair also times the top's chain inputs for setup, puts a delay cell on each hold endpoint that it leaves, and routes the changed nets incrementally (flow variant `eco`) |
 | `make lane-views-base`, `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF; the top is built on the lane's base views and signed off on the ECO's |
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF of each corner and SDC of both levels, the tap and strap table, and the IR and current-density reports, in `build/handoff` (after both sign-off runs) |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check; fails unless both verdicts are SIGNOFF PASS and every check passes |
