@@ -105,7 +105,13 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
 if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)]} {
   eco_buffer_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(CAP_MARGIN) sg13g2_buf_4
 }
-repair_design_helper
+# ECO_REPAIR_DESIGN = 0 leaves the electrical repair out. at the top, with the
+# flow's 20% margins on sign-off's extraction, it buffered channel nets where
+# no row is, and legalization moved a buffer 1.2 mm, while sign-off passed
+# every electrical check of that database.
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+  repair_design_helper
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 # edits of the level's own after the repair
