@@ -88,13 +88,15 @@ handoff: lane-views top-views
 # (VSC_ECO) and leaves slew and capacitance to the flow's own repairs, a
 # delay cell goes on each hold endpoint that the repair leaves,
 # and the changed nets are routed incrementally. a listing pass names them,
-# so that their wires go before the incremental global route starts.
+# so that their wires go before the incremental global route starts. buffer
+# removal stays off, because its slew estimate crashed the setup repair
+# (signal 11 in Resizer::stitchTrees) on this database.
 .PHONY: top-parasitics top-eco
 top-parasitics:
 	signoff run signoff/vsc.toml -D variant=base --only parasitics --out build/signoff/vsc_base
 
 top-eco: ECO_PARASITICS = build/signoff/vsc_base/parasitics
-TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_FROM=base VSC_ECO=1 ECO_REPAIR_DESIGN=0 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_FROM=base VSC_ECO=1 ECO_REPAIR_DESIGN=0 SKIP_BUFFER_REMOVAL=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 top-eco:
 	rm -f build/vsc/eco_changed_nets.txt
 	$(TOP_ECO) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
