@@ -86,7 +86,8 @@ handoff: lane-views top-views
 # timing and electrical ECO on the routed top, on sign-off's extraction of it
 # (variant eco). the repair times the top's own chain inputs for setup too
 # (VSC_ECO) and leaves slew and capacitance to the flow's own repairs, a
-# delay cell goes on each hold endpoint that the repair leaves,
+# delay cell goes on each hold endpoint that the repair leaves, the flow's
+# repair diodes are taken out and put back where the final route needs them,
 # and the changed nets are routed incrementally. a listing pass names them,
 # so that their wires go before the incremental global route starts. buffer
 # removal stays off, because its slew estimate crashed the setup repair
@@ -96,7 +97,7 @@ top-parasitics:
 	signoff run signoff/vsc.toml -D variant=base --only parasitics --out build/signoff/vsc_base
 
 top-eco: ECO_PARASITICS = build/signoff/vsc_base/parasitics
-TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_FROM=base VSC_ECO=1 ECO_REPAIR_DESIGN=0 SKIP_BUFFER_REMOVAL=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco ECO_FROM=base VSC_ECO=1 ECO_REPAIR_DESIGN=0 SKIP_BUFFER_REMOVAL=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_diodes.tcl ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 top-eco:
 	rm -f build/vsc/eco_changed_nets.txt
 	$(TOP_ECO) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
