@@ -9,7 +9,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc/config.mk WORK_HOME=$(CURDIR
 LANE_RESULTS = build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
 LANE_FINAL = build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 TOP_RESULTS = build/vsc/results/ihp-sg13g2/vsc/base
-TOP_VARIANT = eco
+TOP_VARIANT = eco2
 OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: lane-place lane lane-views top-views handoff top-place top floorplan-check floorplan-check-lane floorplan-check-top synth-count
@@ -103,6 +103,22 @@ top-eco:
 	$(TOP_ECO) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+# a second round on sign-off's extraction of the first (variant eco2). the
+# first round's route and antenna diodes lengthened a chain input's path by
+# 0.14 ns against its estimate, and the delay cells on such paths are swapped
+# for shorter ones where hold allows (flow/vsc/eco_scan_heads.tcl).
+.PHONY: top-eco-parasitics top-eco2
+top-eco-parasitics:
+	signoff run signoff/vsc.toml -D variant=eco --only parasitics --out build/signoff/vsc_eco
+
+top-eco2: ECO_PARASITICS = build/signoff/vsc_eco/parasitics
+TOP_ECO2 = $(TOP_FLOW) FLOW_VARIANT=eco2 ECO_FROM=eco VSC_ECO=1 ECO_REPAIR_DESIGN=0 SKIP_BUFFER_REMOVAL=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_POST_REPAIR_TCL="$(CURDIR)/flow/common/hold_pins.tcl $(CURDIR)/flow/vsc/eco_scan_heads.tcl" ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco2_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+top-eco2:
+	rm -f build/vsc/eco2_changed_nets.txt
+	$(TOP_ECO2) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
+	$(TOP_ECO2) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
 
 top-place:
 	$(TOP_FLOW) place
@@ -230,5 +246,7 @@ signoff:
 	$(MAKE) top
 	$(MAKE) top-parasitics
 	$(MAKE) top-eco
+	$(MAKE) top-eco-parasitics
+	$(MAKE) top-eco2
 	$(MAKE) top-signoff
 	$(MAKE) -k verdicts handoff four-state scan-shift-final flat-timing utilization channel-congestion ir-sum em-check

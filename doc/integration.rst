@@ -9,9 +9,7 @@ ports and registers are specified in the Specification and the Interface
 documents. This note gives what the chip needs to place, connect, time,
 supply and test the block.
 
-The design is not signed off. The outline fixed at RTL freeze has not been
-routed yet, so the views below are those that ``make handoff`` writes once it
-has been, and figures quoted from run 10 come from the previous outline.
+@@INTEGRATION_STATUS@@
 
 Clocks
 ------
@@ -30,7 +28,7 @@ Liberty view gives it.
 The lanes' ``core_clk`` pins are driven earlier than the top's own registers
 by the lanes' insertion delay, which the tree builder takes from the lane's
 Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``, written
-for each corner by ``make lane-views``). The views of the lane at the
+for each corner by ``make lane-views``). The views of run 11's lane at the
 frozen outline give, from ``core_clk`` to the lane's registers on a rising
 edge, 1.07 ns to 2.22 ns at the slow corner, 0.71 ns to 1.44 ns at the
 typical corner and 0.51 ns to 1.01 ns at the fast corner (shortest and
@@ -182,11 +180,11 @@ most 2,000 flops. The block has 18 chains.
    * - Ports
      - Chains
      - Clock
-     - Length in run 10
+     - Length in run 11
    * - ``scan_in[3q + 2:3q]``, ``scan_out[3q + 2:3q]``
      - three in lane q (``u_lane0`` to ``u_lane3``)
      - ``core_clk``
-     - 1,621 flops
+     - 1,624 to 1,625 flops
    * - ``scan_in[13:12]``, ``scan_out[13:12]``
      - two of the top
      - ``fabric_clk``
@@ -371,9 +369,10 @@ The block's static drop budget is 2.0% per rail at 1.25 times its
 peak-workload power, summed over the lane and the top and measured from the
 taps. The chip's own drop up to the taps is outside this budget. The block's
 current density is held to 70% of the technology LEF's DC limit at the same
-load, inside the block only. In run 10 the peak window drew 239.3 mW at the
+load, inside the block only. In run 11 the peak window drew 240.1 mW at the
 top, about 200 mA per rail at 1.20 V and 250 mA at 1.25 times peak, an
-estimate on typical-corner power at the previous outline.
+estimate on typical-corner power in which the SRAMs' share comes from their
+Liberty models.
 
 Hand-off files
 --------------
@@ -381,8 +380,8 @@ Hand-off files
 ``make handoff`` writes the files below into ``build/handoff``, with one
 folder for each level (``LEVEL`` is ``vsc_lane`` or ``vsc``). It reads both
 levels' sign-off folders (``build/signoff/vsc_lane`` and
-``build/signoff/vsc``), so it runs after both sign-off runs. The lane's files
-come from its ECO database and the top's from its routed database.
+``build/signoff/vsc``), so it runs after both sign-off runs. Both levels'
+files come from their ECO databases (flow variant ``eco``).
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +392,7 @@ come from its ECO database and the top's from its routed database.
      - Built by
    * - ``LEVEL/LEVEL.gds``
      - layout, the top with the lanes and SRAM macros merged
-     - ``make lane-eco``, ``make top``
+     - ``make lane-eco``, ``make top-eco``
    * - ``LEVEL/LEVEL.lef``
      - abstract with pins, supply pins and obstructions
      - ``make lane-views``, ``make top-views``
@@ -403,7 +402,7 @@ come from its ECO database and the top's from its routed database.
      - ``make lane-views``, ``make top-views``
    * - ``LEVEL/LEVEL.v``
      - netlist after routing, with the scan chains
-     - ``make lane-eco``, ``make top``
+     - ``make lane-eco``, ``make top-eco``
    * - ``LEVEL/LEVEL_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
      - parasitics at each corner, the top's with the lanes as abstracts

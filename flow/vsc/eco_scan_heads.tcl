@@ -1,0 +1,37 @@
+# the top's chain inputs are timed for setup in func and mbist against both
+# clocks' budgets, and their hold delay cells use most of that window. where
+# such a path misses setup, its delay cells are swapped one at a time for the
+# shortest of the kit's, as long as the endpoint keeps its hold margin. the
+# repair cannot do this, since the three delay cells have no common footprint.
+set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+set swapped 0
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {![string match scan_in* [get_full_name $start]]} {
+    continue
+  }
+  set endpoint [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {$master ni {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}} {
+      continue
+    }
+    replace_cell $cell sg13g2_dlygate4sd1_1
+    if {[get_property $endpoint slack_min] < $margin} {
+      replace_cell $cell $master
+      continue
+    }
+    incr swapped
+    utl::info FLW 966 [format "%s: %s for sg13g2_dlygate4sd1_1, setup %.3f hold %.3f ns" \
+      [get_full_name $cell] $master [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+    if {[get_property $endpoint slack_max] >= 0.1} {
+      break
+    }
+  }
+}
+utl::info FLW 965 "$swapped delay cells on chain inputs swapped for setup"
