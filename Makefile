@@ -107,7 +107,8 @@ top-eco:
 # a second round on sign-off's extraction of the first (variant eco2). the
 # first round's route and antenna diodes lengthened a chain input's path by
 # 0.14 ns against its estimate, and the delay cells on such paths are swapped
-# for shorter ones where hold allows (flow/vsc/eco_scan_heads.tcl).
+# for shorter ones where hold allows, up to 0.15 ns of setup
+# (flow/vsc/eco_scan_heads.tcl).
 .PHONY: top-eco-parasitics top-eco2
 top-eco-parasitics:
 	signoff run signoff/vsc.toml -D variant=eco --only parasitics --out build/signoff/vsc_eco

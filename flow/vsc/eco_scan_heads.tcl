@@ -1,11 +1,14 @@
 # the top's chain inputs are timed for setup in func and mbist against both
 # clocks' budgets, and their hold delay cells use most of that window. where
-# such a path misses setup, its delay cells are swapped one at a time for the
-# shortest of the kit's, as long as the endpoint keeps its hold margin. the
-# repair cannot do this, since the three delay cells have no common footprint.
+# such a path has less than 0.15 ns of setup, its delay cells are swapped one
+# at a time for the shortest of the kit's, as long as the endpoint keeps its
+# hold margin. the repair cannot do this, since the three delay cells have no
+# common footprint. the first round's route took 0.14 ns from such a path
+# against its estimate.
 set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+set setup_target 0.15
 set swapped 0
-foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100 -endpoint_path_count 1] {
   set start [get_property $path startpoint]
   if {![string match scan_in* [get_full_name $start]]} {
     continue
@@ -29,7 +32,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count
     incr swapped
     utl::info FLW 966 [format "%s: %s for sg13g2_dlygate4sd1_1, setup %.3f hold %.3f ns" \
       [get_full_name $cell] $master [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
-    if {[get_property $endpoint slack_max] >= 0.1} {
+    if {[get_property $endpoint slack_max] >= $setup_target} {
       break
     }
   }
