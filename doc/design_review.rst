@@ -9,7 +9,7 @@ the changed plan. Rows T1 to T6 come from the review of the top's floorplan
 change at the outline fixed at RTL freeze (the input side fenced north during
 global placement, shared tie cells and the repair after global route), which
 was read against the requirements and rerun through global route before it
-was built to GDS. T1 to T4 are fixed, and the others stay open as each row says.
+was built to GDS. T1 to T4 and T6 are fixed, and T5 stays open as its row says.
 Rows T7 to T12 come from the review of the pin change that followed the top's
 first detailed route at the frozen outline (scan pins by side, channel pins
 by destination, and a second electrical repair after global route). It read
@@ -131,8 +131,8 @@ targets are the project's own flow runs and scripts.
      - The top carries north-south current on TopMetal2 trunks and crosses
        the lanes' TopMetal1 at a pitch of 100 um or less. The project's own
        script adds both levels' worst drops against 2.0% at 1.25 times peak.
-     - ``signoff`` IR check at both levels, ``make ir-sum``: VDD 1.041% and
-       VSS 1.014% of the supply (run 10, at the earlier outline)
+     - ``signoff`` IR check at both levels, ``make ir-sum``: VDD 0.800% and
+       VSS 0.848% of the supply (run 11's ECO)
    * - R12
      - No spine width met both the 50% utilization and routing. At 202 um
        the 257-bit bus leaves about 314 vertical tracks for 250 to 360 lane
@@ -141,9 +141,9 @@ targets are the project's own flow runs and scripts.
      - The bus gets a cell-free band, facing lanes share their ``cfg_`` and
        ``bist_`` bundles, the spine width comes from a written track count,
        and utilization is measured over the spine less the band.
-     - global route of ``make top`` with no overflow after two iterations
-       at the 472.80 um spine with the input side fenced north (try F,
-       ``runs/top_outline.rst``), ``make utilization`` (50.41% there)
+     - global route of run 11 with no overflow at the 472.80 um spine with
+       the input side fenced north (``runs/outline_signoff.rst``), ``make
+       utilization``: 50.91% after run 11's ECO
    * - R13
      - The west channel carries about 140 nets on 190 raw tracks of Metal3
        and Metal5 in 40 um, and the platform's layer adjustment leaves only
@@ -152,10 +152,11 @@ targets are the project's own flow runs and scripts.
      - No supply metal on Metal3 or Metal5 in the channels, pins ordered as
        their destinations, a lower layer adjustment in the channels, and a
        written net count for each channel.
-     - ``make channel-congestion`` on the global route of ``make top``:
-       the east channel passes, the west channel has 4 gcells over by the
-       guides (try F, ``runs/top_outline.rst``), which stays open in the
-       pending list; ``make floorplan-check``
+     - ``make channel-congestion`` on the global route of run 11: both
+       channels pass (worst Metal5 gcell 0.991 of its adjusted tracks) after
+       the pins were ordered through their port buffers and spread over the
+       channel (tries M and N, ``runs/top_outline.rst``); ``make
+       floorplan-check``
    * - R14
      - A refill is 2.3% of a volume, so a power window over a band or inside
        one misses the refill writes (about 6.6 mW), and the reports carry
@@ -164,7 +165,7 @@ targets are the project's own flow runs and scripts.
      - The power window runs from a band's start to the last word of the
        refill that follows, and the run prints its bounds.
      - ``+test=workload`` (window bounds), ``signoff`` power check,
-       ``make ir-sum`` and ``make em-check`` (both pass in run 10)
+       ``make ir-sum`` and ``make em-check`` (both pass in run 11's ECO)
    * - S1
      - Slices accepted before a start are written with the previous window
        setting, and BIST can overwrite them.
@@ -182,8 +183,7 @@ targets are the project's own flow runs and scripts.
      - high
      - The EM check solves one combined network of top and lane grids from
        the six taps, with the lanes' currents at their cells.
-     - ``make em-check``: worst strap at 40.2% of its limit (run 10, at the
-       earlier outline)
+     - ``make em-check``: worst strap at 32.4% of its limit, worst via at 31.4% (run 11's ECO)
    * - S3
      - A core reset alone changes outputs of the ``fabric_clk`` ports
        asynchronously, withdrawing ``vox_valid`` and glitching ``in_ready``.
@@ -200,7 +200,7 @@ targets are the project's own flow runs and scripts.
        the other rail and bridged on TopMetal1 under that trunk. The lanes
        keep a TopMetal1 corridor free for the column trunks and their bridges,
        as ``doc/power_grid.rst`` gives it.
-     - the top's grid check (sign-off grid group passes, run 10),
+     - the top's grid check (sign-off grid group passes, run 11's ECO),
        ``make ir-sum``
    * - S5
      - The first row at each z in a band has no usable Newton seed when the
@@ -220,8 +220,8 @@ targets are the project's own flow runs and scripts.
        split took this leaf and two others, and the top stood at 50.42% with
        +0.04 ns setup and -0.12 ns hold at global route, against try F's
        50.41%, +0.05 ns and -0.14 ns.
-     - try J at global route (``runs/top_outline.rst``); sign-off clock slew,
-       not yet run at the frozen outline
+     - try J at global route (``runs/top_outline.rst``); sign-off clocks
+       group passes in run 11, worst clock slew 81.1 ps
    * - T2
      - The tree hangs three ``lvox_credit`` registers of the merger and
        ``bsum_out_valid`` on trunk nets up to 1.5 mm from their buffer (175 to
@@ -236,7 +236,8 @@ targets are the project's own flow runs and scripts.
        clock pins over 150 ps at the typical corner on placement parasitics
        went from 6 (worst 445 ps at ``u_passthrough/bsum_out_valid``) to none
        (worst 133 ps).
-     - sign-off clock slew of the release run
+     - sign-off clocks group of run 11, worst clock slew 81.1 ps against
+       150 ps
    * - T3
      - The repair after global route repairs hold on the first route, and the
        second route leaves -0.17 ns on 87 endpoints that nothing repairs.
@@ -244,10 +245,13 @@ targets are the project's own flow runs and scripts.
      - A second hold repair after the second route (try K) placed 94 delay
        cells and left the worst endpoint, the head of a top chain fed from
        ``scan_in[15]``, where the port's 10 ns setup in the flow left no room.
-       The flow's constraints keep only the hold of ``scan_in[17:12]``,
-       whose setup sign-off times in shift, and try K2 ended at -0.01 ns.
-     - try K2 at global route (``runs/top_outline.rst``); sign-off hold, not
-       yet run at the frozen outline
+       The flow's constraints keep only the hold of ``scan_in[17:12]``, and
+       try K2 ended at -0.01 ns. Sign-off also times those inputs' setup in
+       func and mbist, which the flow then no longer saw (-0.094 ns in
+       run 11), so the top's ECO times both and swaps delay cells on such
+       paths for shorter ones where hold allows.
+     - sign-off of run 11's second ECO round: hold +0.022 ns and setup
+       +0.269 ns in every mode
    * - T4
      - The plan did not describe the fence, and still placed every top
        module at mid-height.
@@ -267,10 +271,12 @@ targets are the project's own flow runs and scripts.
      - The flow's antenna repair ran on the first route and put 369 diodes on
        wires that the second route replaced.
      - low
-     - Open. Try I skipped the flow's antenna repair at global route and
-       repaired on the final route only (390 diodes), and was not kept, as
-       T5.
-     - diode count of try I at global route
+     - The top's ECO takes out every repair diode and the antenna repair
+       after its route puts back those that the final wires need: 829 out
+       and 392 back in run 11's ECO, which took the top from 51.07% to
+       50.91%.
+     - ``make utilization`` and the sign-off antenna and drc groups of
+       run 11's ECO
    * - T7
      - The channel pins were sorted on the port buffers, which global
        placement leaves beside the pins first given, so the order followed
@@ -280,7 +286,7 @@ targets are the project's own flow runs and scripts.
      - The sort now looks through each port buffer to the cells behind it,
        and each buffer moves to the place of the buffer that served its new
        slot (``flow/vsc/channel_pins.tcl``).
-     - ``make channel-congestion`` on the global route (``runs/top_outline.rst``)
+     - ``make channel-congestion`` passes on run 11's global route
    * - T8
      - The top's own chains are stitched after the pins are placed, and five
        of their six heads lay west of the band while their pins were east of
@@ -288,7 +294,8 @@ targets are the project's own flow runs and scripts.
      - high
      - After stitching, ``flow/vsc/scan_pins.tcl`` places each pin of bits
        17:12 on the side of its end flop, with its port buffer beside it.
-     - the top's detailed route (``runs/top_outline.rst``)
+     - run 11's detailed route: no violation after its fifth iteration, in
+       21 minutes (``runs/outline_signoff.rst``)
    * - T9
      - Sentences of the floorplan and integration documents misstated the
        new pins, and the chain table was from an early placement.

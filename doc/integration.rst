@@ -9,7 +9,12 @@ ports and registers are specified in the Specification and the Interface
 documents. This note gives what the chip needs to place, connect, time,
 supply and test the block.
 
-@@INTEGRATION_STATUS@@
+The design is not signed off. The files below come from run 11 at the
+outline fixed at RTL freeze and from the top's ECO on it
+(``runs/outline_signoff.rst``): the lane's ECO database, whose sign-off is
+open on its mutant score alone, and the top's second ECO round (flow variant
+``eco2``), whose sign-off passes every group but the level check, which carries the
+lane's open item.
 
 Clocks
 ------
@@ -381,7 +386,8 @@ Hand-off files
 folder for each level (``LEVEL`` is ``vsc_lane`` or ``vsc``). It reads both
 levels' sign-off folders (``build/signoff/vsc_lane`` and
 ``build/signoff/vsc``), so it runs after both sign-off runs. Both levels'
-files come from their ECO databases (flow variant ``eco``).
+files come from their ECO databases (flow variant ``eco`` of the lane and
+``eco2`` of the top).
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +398,7 @@ files come from their ECO databases (flow variant ``eco``).
      - Built by
    * - ``LEVEL/LEVEL.gds``
      - layout, the top with the lanes and SRAM macros merged
-     - ``make lane-eco``, ``make top-eco``
+     - ``make lane-eco``, ``make top-eco2``
    * - ``LEVEL/LEVEL.lef``
      - abstract with pins, supply pins and obstructions
      - ``make lane-views``, ``make top-views``
@@ -402,7 +408,7 @@ files come from their ECO databases (flow variant ``eco``).
      - ``make lane-views``, ``make top-views``
    * - ``LEVEL/LEVEL.v``
      - netlist after routing, with the scan chains
-     - ``make lane-eco``, ``make top-eco``
+     - ``make lane-eco``, ``make top-eco2``
    * - ``LEVEL/LEVEL_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
      - parasitics at each corner, the top's with the lanes as abstracts
@@ -450,4 +456,6 @@ The constraints read ``at_mean_arrival`` from the sign-off command's
 ``/opt/signoff/sdc.tcl``, which sets each port's delay against the mean
 arrival of its clock at the port registers. A chip flow without that
 installation must replace those two lines with the clock and the block's
-insertion delay. No view of this list has been signed off.
+insertion delay. The databases behind these views passed every sign-off
+group except the lane's mutant score and the top's level check, which
+carries that item.

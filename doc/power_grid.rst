@@ -12,11 +12,11 @@ Every position below is derived from the grid scripts at the outline fixed at
 RTL freeze: lane 1,390.56 x 1,780.38 um (core 4.80, 3.78 to 1,385.76,
 1,776.60) and die 3,253.92 x 3,600.66 um. The scripts find the lanes, the
 macros and the band by query, so the grid follows the outline. How the scripts
-draw was read from the routed databases of run 10, which was built at the
-previous outline. No database at the frozen outline has been routed yet, and
-``scripts/grid_table.tcl`` lists the grid of a routed database for comparison
-with this document. Positions are centres in um, in the coordinates of the
-level named.
+draw was read from the routed databases of run 10, and the grid of run 11 at
+the frozen outline was listed by ``scripts/grid_table.tcl`` into the
+hand-off (``LEVEL_grid.txt``, 14 wire rows and 112 via-array rows for the
+lane, 71 and 76 for the top). Positions are centres in um, in the
+coordinates of the level named.
 
 Lane grid
 ---------
@@ -432,33 +432,34 @@ In a lane, a cell row is fed from a via stack every 50.4 um along each rail,
 so no cell is more than 25.2 um of followpin from its stack. The four cut
 levels of a stack are the largest resistance in that path.
 
-The grid was last analysed on run 10, with the same scripts at the previous
-outline, whose die was 23.04 um wider and 52.92 um higher (3,276.96 x
-3,653.58 um). The peak window drew 239.3 mW at the top. The figures rest on
+The grid was analysed on run 11's final databases at the frozen outline (the
+lane's ECO and the top's second ECO round, ``runs/outline_signoff.rst``).
+The peak window drew 240.2 mW at the top. The figures rest on
 typical-corner power and, at the top, on the lanes' abstract views, so they
-are estimates. The grid at the frozen outline has not been analysed.
+are estimates. The SRAMs' internal grid is not in the analysis, and their
+power comes from their Liberty models.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run 10, previous outline
+   * - Run 11, frozen outline
      - ``VDD``
      - ``VSS``
      - Limit
    * - lane drop at peak
-     - 0.845 mV
-     - 0.403 mV
+     - 0.538 mV
+     - 0.464 mV
      - 9.6 mV
    * - top drop at peak
-     - 9.150 mV
-     - 9.330 mV
+     - 7.140 mV
+     - 7.680 mV
      - 9.6 mV
    * - sum at 1.25 times peak
-     - 12.494 mV (1.041%)
-     - 12.166 mV (1.014%)
+     - 9.598 mV (0.800%)
+     - 10.180 mV (0.848%)
      - 24 mV (2.0%)
    * - worst strap or via at 1.25 times peak
-     -
-     - 40.2% (Metal1 rail in the spine)
+     - 30.9% (TopVia2 at a north tap)
+     - 32.4% (Metal1 rail in the spine)
      - 70%

@@ -53,6 +53,10 @@ top, outline try F        global route  +0.05        not read     -0.14      0  
 top, outline try F route  detail route  not read     not read     not read   0         0 1st pass not read              ``top_outline.rst``
 top, outline try K2       global route  -0.00        not read     -0.01      0         not run    50.35% of spine       ``top_outline.rst``
 top, outline try N        global route  +0.28        not read     -0.00      0         not run    not read              ``top_outline.rst``
+lane, run 11 sign-off      sign-off      +0.478       0.0          +0.129     n/a       drc pass   53.46% of core        ``outline_signoff.rst``
+top, run 11               sign-off      -0.094       not read     -0.097     0         drc pass   51.07% of spine       ``outline_signoff.rst``
+top, run 11 ECO round 1   slack only    -0.090       not read     met        n/a       not run    50.91% of spine       ``outline_signoff.rst``
+top, run 11 ECO round 2   sign-off      +0.269       0.0          +0.022     n/a       drc pass   50.91% of spine       ``outline_signoff.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit

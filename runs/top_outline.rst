@@ -430,7 +430,8 @@ Not done
 ~~~~~~~~
 
 Tries C, D, E1 and E2 were stopped during their global route, so their area
-after the route and their timing were not read. Try F's detailed route had
-not ended, so its sign-off, its own checks (flat timing, utilization,
-channels, IR, current density, scan shift) and its picture are not here.
-``make signoff`` has not run end to end at the frozen outline.
+after the route and their timing were not read. Try F's second detailed
+route was stopped with the session, so try F has no sign-off. Tries L to N
+were judged at global route only. The settings of try N, the clock taps and
+the diode-only antenna repair were built to GDS and signed off in run 11
+(``outline_signoff.rst``).
