@@ -228,8 +228,9 @@ Release runs
 - top, first run: ``SIGNOFF FAIL vsc (not signed off): 29 passed; failed:
   levels, record``. It started before the figures were recorded and
   compared them with run 10's.
-- top, second run, after the figures were recorded: not finished when
-  this record was written.
+- top, second run, after the figures were recorded: ``SIGNOFF FAIL vsc (not
+  signed off): 30 passed; failed: levels``. The record group passed
+  (67 of 67), and the level check failed on the lane's release report.
 
 Not run or not checked
 ----------------------

@@ -28,8 +28,9 @@ The design is not signed off.
        release report
      - sign-off of run 11's second ECO round, with ``--record``
    * - ``vsc``, ``--release``
-     - not finished when this record was written (the first release run
-       failed on the level check and on a record of run 10)
+     - SIGNOFF FAIL, 30 groups pass, the level check fails on the lane's
+       release report (a first release run, started before the figures were
+       recorded, also failed its record against run 10)
      - release run on the same database
 
 Every own check passes on the final databases: four-state, scan-shift-final,
@@ -42,5 +43,6 @@ Not run or not checked:
   order that ``make signoff`` now gives them.
 - The lane's six surviving mutants have no test that catches them from the
   ports of the top's bench, as ``signoff/pending`` gives for each.
-- CI (``.ci/run``) passed on a582a36 with an empty home folder.
+- CI (``.ci/run``) passed with an empty home folder on a582a36 and on
+  2e9f88b, whose documents this commit completes.
 
