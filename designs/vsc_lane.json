@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=bist",
       "+test=passthrough",
-      "+test=regs"
+      "+test=regs",
+      "+test=lane_ports"
     ]
   },
   "spec": "doc/specification.rst",

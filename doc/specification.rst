@@ -720,6 +720,12 @@ run asserts the slot rule.
        exactly two cycles later
    * - ``regs``
      - every register read and written, requests that meet on one address
+   * - ``lane_ports``
+     - lane 0 alone, driven at its own ports (run by the lane's sign-off
+       only): words written through one macro port and read through the
+       other with the parity of the address as the data background, a wrong
+       expectation on each port, and a window write in the first cycle after
+       an asynchronous reset with ``core_clk`` stopped in BIST
 
 Sign-off is the installed ``signoff`` command with the configurations
 ``signoff/vsc_lane.toml`` and ``signoff/vsc.toml``, in the modes ``func``,
