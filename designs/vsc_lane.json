@@ -65,8 +65,7 @@
       "+test=resets",
       "+test=bist",
       "+test=passthrough",
-      "+test=regs",
-      "+test=lane_ports"
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

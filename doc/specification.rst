@@ -720,12 +720,14 @@ run asserts the slot rule.
        exactly two cycles later
    * - ``regs``
      - every register read and written, requests that meet on one address
-   * - ``lane_ports``
-     - lane 0 alone, driven at its own ports (run by the lane's sign-off
-       only): words written through one macro port and read through the
-       other with the parity of the address as the data background, a wrong
-       expectation on each port, and a window write in the first cycle after
-       an asynchronous reset with ``core_clk`` stopped in BIST
+
+The lane's own bench, ``tb/vsc_lane_ports_tb.sv``, drives one lane alone at
+its ports, for what the top's BIST sequencer cannot reach: every macro word
+written through one port and read through the other with the parity of the
+address as the data background, a wrong expectation on each port, and a
+window write in the first cycle after an asynchronous reset in BIST with
+``core_clk`` stopped. It is an extra bench of the lane's sign-off, which counts
+it for the mutants but not at a release.
 
 Sign-off is the installed ``signoff`` command with the configurations
 ``signoff/vsc_lane.toml`` and ``signoff/vsc.toml``, in the modes ``func``,

@@ -33,6 +33,14 @@ sdc = ["constraints/vsc_lane_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/vsc_lane_mbist.sdc"]
 
+# the lane alone at its own ports, for what the top's sequencer cannot reach:
+# macro words written through one port and read through the other, and a
+# window write right after a reset with core_clk stopped
+[[extra_bench]]
+top = "vsc_lane_ports_tb"
+files = ["tb/vsc_lane_ports_tb.sv"]
+plusargs = ["+test=ports"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

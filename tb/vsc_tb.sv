@@ -119,7 +119,6 @@ module vsc_tb;
   real watchdog_us;
   longint core_cycle;
   longint fabric_cycle;
-  bit core_clk_stopped;
   realtime fabric_edge_time;
   realtime fabric_reset_time;
 
@@ -156,11 +155,10 @@ module vsc_tb;
     fabric_period_ns = 12.5;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
-    core_clk_stopped = 1'b0;
     fork
       forever begin
         #(core_period_ns / 2.0);
-        core_clk = core_clk_stopped ? 1'b0 : ~core_clk;
+        core_clk = ~core_clk;
       end
       begin
         #(FabricPhaseNs);
@@ -1044,7 +1042,6 @@ module vsc_tb;
       "bist":        test_bist();
       "passthrough": test_passthrough();
       "regs":        test_regs();
-      "lane_ports":  test_lane_ports();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     fabric_step(8);
@@ -1748,225 +1745,6 @@ module vsc_tb;
     fabric_step(60);
     if (bsum_beats_checked < 300)
       fail($sformatf("only %0d beam-sum beats checked", bsum_beats_checked));
-  endtask
-
-  // lane 0 driven at its own ports: the bist_, win_ and core_rst_n inputs are
-  // forced from the bench while the rest of the converter stays idle, and the
-  // lane's bist_fail output is read directly (Specification, Lane interface)
-  logic       lp_rst_n;
-  logic       lp_bist_en;
-  logic       lp_a_men;
-  logic       lp_a_wen;
-  logic       lp_a_ren;
-  logic [9:0] lp_a_addr;
-  logic       lp_b_men;
-  logic       lp_b_wen;
-  logic       lp_b_ren;
-  logic [9:0] lp_b_addr;
-  logic       lp_data;
-  logic       lp_expect;
-  logic       lp_clear;
-  logic       lp_win_valid;
-  logic [1:0] lp_win_bank;
-  logic [9:0] lp_win_addr;
-  logic [31:0] lp_win_data;
-
-  localparam int LaneBistLatency = 16;
-  localparam int LaneBistGuard = 4;
-
-  function automatic logic address_parity(input logic [9:0] address);
-    return ^address;
-  endfunction
-
-  task automatic lane_idle_ops();
-    lp_a_men = 1'b0;
-    lp_a_wen = 1'b0;
-    lp_a_ren = 1'b0;
-    lp_a_addr = '0;
-    lp_b_men = 1'b0;
-    lp_b_wen = 1'b0;
-    lp_b_ren = 1'b0;
-    lp_b_addr = '0;
-    lp_data = 1'b0;
-    lp_expect = 1'b0;
-    lp_clear = 1'b0;
-  endtask
-
-  task automatic lane_step(input int cycles);
-    repeat (cycles) @(negedge core_clk);
-  endtask
-
-  // one operation per cycle on one port of all four banks
-  task automatic lane_op(input bit port_b, input bit write, input logic [9:0] address, input logic value);
-    lane_step(1);
-    lane_idle_ops();
-    if (port_b) begin
-      lp_b_men = 1'b1;
-      lp_b_wen = write;
-      lp_b_ren = !write;
-      lp_b_addr = address;
-    end else begin
-      lp_a_men = 1'b1;
-      lp_a_wen = write;
-      lp_a_ren = !write;
-      lp_a_addr = address;
-    end
-    lp_data = write ? value : 1'b0;
-    lp_expect = write ? 1'b0 : value;
-  endtask
-
-  task automatic lane_ops_done();
-    lane_step(1);
-    lane_idle_ops();
-    lane_step(LaneBistLatency);
-  endtask
-
-  task automatic lane_bist_enter();
-    lane_step(1);
-    lane_idle_ops();
-    lp_bist_en = 1'b1;
-    lp_clear = 1'b1;
-    lane_step(1);
-    lp_clear = 1'b0;
-    lane_step(2 * LaneBistGuard);
-  endtask
-
-  task automatic lane_bist_leave();
-    lane_step(1);
-    lane_idle_ops();
-    lp_bist_en = 1'b0;
-    lane_step(2 * LaneBistGuard);
-  endtask
-
-  task automatic lane_expect_fail(input logic [7:0] expected, input string what);
-    if (dut.u_lane0.bist_fail !== expected)
-      fail($sformatf("lane 0 bist_fail 0x%02h after %s, expected 0x%02h", dut.u_lane0.bist_fail, what, expected));
-  endtask
-
-  task automatic lane_clear_fail();
-    lane_step(1);
-    lp_clear = 1'b1;
-    lane_step(1);
-    lp_clear = 1'b0;
-    lane_step(2);
-    lane_expect_fail(8'h00, "bist_clear");
-  endtask
-
-  // a word of every bank written through one port and read through the other,
-  // with the parity of the address as the data background, so that any one
-  // address bit inverted, stuck or swapped on either port reads a wrong word
-  task automatic lane_cross_pass(input bit write_b, input bit invert);
-    for (int address = 0; address < 1024; address++)
-      lane_op(write_b, 1'b1, 10'(address), address_parity(10'(address)) ^ invert);
-    lane_ops_done();
-    for (int address = 0; address < 1024; address++)
-      lane_op(!write_b, 1'b0, 10'(address), address_parity(10'(address)) ^ invert);
-    lane_ops_done();
-    lane_expect_fail(8'h00, $sformatf("writes through port %s and reads through port %s",
-                                      write_b ? "B" : "A", write_b ? "A" : "B"));
-    // the same port reads its own writes back
-    for (int address = 0; address < 1024; address++)
-      lane_op(write_b, 1'b0, 10'(address), address_parity(10'(address)) ^ invert);
-    lane_ops_done();
-    lane_expect_fail(8'h00, $sformatf("writes and reads through port %s", write_b ? "B" : "A"));
-  endtask
-
-  task automatic test_lane_ports();
-    logic [9:0] probe;
-    lp_rst_n = 1'b1;
-    lp_bist_en = 1'b0;
-    lane_idle_ops();
-    lp_win_valid = 1'b0;
-    lp_win_bank = '0;
-    lp_win_addr = '0;
-    lp_win_data = '0;
-    lane_step(1);
-    force dut.u_lane0.core_rst_n = lp_rst_n;
-    force dut.u_lane0.bist_en = lp_bist_en;
-    force dut.u_lane0.bist_a_men = lp_a_men;
-    force dut.u_lane0.bist_a_wen = lp_a_wen;
-    force dut.u_lane0.bist_a_ren = lp_a_ren;
-    force dut.u_lane0.bist_a_addr = lp_a_addr;
-    force dut.u_lane0.bist_b_men = lp_b_men;
-    force dut.u_lane0.bist_b_wen = lp_b_wen;
-    force dut.u_lane0.bist_b_ren = lp_b_ren;
-    force dut.u_lane0.bist_b_addr = lp_b_addr;
-    force dut.u_lane0.bist_data = lp_data;
-    force dut.u_lane0.bist_expect = lp_expect;
-    force dut.u_lane0.bist_clear = lp_clear;
-    force dut.u_lane0.win_valid = lp_win_valid;
-    force dut.u_lane0.win_bank = lp_win_bank;
-    force dut.u_lane0.win_addr = lp_win_addr;
-    force dut.u_lane0.win_data = lp_win_data;
-    lane_step(4);
-    lane_expect_fail(8'h00, "a core reset");
-
-    // address-dependent backgrounds across the two ports
-    lane_bist_enter();
-    lane_expect_fail(8'h00, "BIST entry");
-    lane_cross_pass(1'b0, 1'b0);
-    lane_cross_pass(1'b1, 1'b1);
-
-    // a wrong expectation on each port sets that port's flag in every bank
-    probe = 10'd37;
-    lane_op(1'b1, 1'b0, probe, address_parity(probe));
-    lane_ops_done();
-    lane_expect_fail(8'hAA, "a read through port B expecting the inverse");
-    lane_clear_fail();
-    lane_op(1'b0, 1'b0, probe, address_parity(probe));
-    lane_ops_done();
-    lane_expect_fail(8'h55, "a read through port A expecting the inverse");
-    lane_clear_fail();
-
-    // an asynchronous reset with core_clk stopped: the lane leaves BIST at
-    // once, so a window write in the first cycle after it lands. word 1 of
-    // every bank holds zeros from the last pass.
-    probe = 10'd1;
-    lane_step(1);
-    @(posedge core_clk);
-    #(1.0);
-    core_clk_stopped = 1'b1;
-    #(core_period_ns);
-    lp_rst_n = 1'b0;
-    lp_bist_en = 1'b0;
-    #(core_period_ns);
-    lp_rst_n = 1'b1;
-    lp_win_valid = 1'b1;
-    lp_win_bank = 2'd0;
-    lp_win_addr = probe;
-    lp_win_data = 32'hFFFF_FFFF;
-    #(core_period_ns * 1.5);
-    core_clk_stopped = 1'b0;
-    @(posedge core_clk);
-    #(1.0);
-    lp_win_valid = 1'b0;
-    lp_win_data = '0;
-    lane_step(4);
-    lane_expect_fail(8'h00, "a core reset with core_clk stopped");
-    lane_bist_enter();
-    lane_op(1'b1, 1'b0, probe, 1'b1);
-    lane_ops_done();
-    // banks 1 to 3 were not written and flag port B
-    lane_expect_fail(8'hA8, "reading word 1, written to bank 0 alone in the first cycle after a reset with core_clk stopped");
-    lane_bist_leave();
-
-    release dut.u_lane0.core_rst_n;
-    release dut.u_lane0.bist_en;
-    release dut.u_lane0.bist_a_men;
-    release dut.u_lane0.bist_a_wen;
-    release dut.u_lane0.bist_a_ren;
-    release dut.u_lane0.bist_a_addr;
-    release dut.u_lane0.bist_b_men;
-    release dut.u_lane0.bist_b_wen;
-    release dut.u_lane0.bist_b_ren;
-    release dut.u_lane0.bist_b_addr;
-    release dut.u_lane0.bist_data;
-    release dut.u_lane0.bist_expect;
-    release dut.u_lane0.bist_clear;
-    release dut.u_lane0.win_valid;
-    release dut.u_lane0.win_bank;
-    release dut.u_lane0.win_addr;
-    release dut.u_lane0.win_data;
   endtask
 
   logic [31:0] next_regs [CaseRegisters];
