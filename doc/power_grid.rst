@@ -432,8 +432,8 @@ In a lane, a cell row is fed from a via stack every 50.4 um along each rail,
 so no cell is more than 25.2 um of followpin from its stack. The four cut
 levels of a stack are the largest resistance in that path.
 
-The grid was analysed on run 11's final databases at the frozen outline (the
-lane's ECO and the top's second ECO round, ``runs/outline_signoff.rst``).
+The grid was analysed on run 12's final databases at the frozen outline (the
+lane's ECO and the top's second ECO round, ``runs/release_1_0.rst``).
 The peak window drew 240.2 mW at the top. The figures rest on
 typical-corner power and, at the top, on the lanes' abstract views, so they
 are estimates. The SRAMs' internal grid is not in the analysis, and their
@@ -443,7 +443,7 @@ power comes from their Liberty models.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run 11, frozen outline
+   * - Run 12, frozen outline
      - ``VDD``
      - ``VSS``
      - Limit
@@ -452,14 +452,14 @@ power comes from their Liberty models.
      - 0.464 mV
      - 9.6 mV
    * - top drop at peak
-     - 7.140 mV
-     - 7.680 mV
+     - 7.920 mV
+     - 7.700 mV
      - 9.6 mV
    * - sum at 1.25 times peak
-     - 9.598 mV (0.800%)
-     - 10.180 mV (0.848%)
+     - 10.572 mV (0.881%)
+     - 10.205 mV (0.850%)
      - 24 mV (2.0%)
    * - worst strap or via at 1.25 times peak
      - 30.9% (TopVia2 at a north tap)
-     - 32.4% (Metal1 rail in the spine)
+     - 31.4% (Metal1 rail in the spine)
      - 70%
