@@ -100,12 +100,15 @@ After run 12
        the lane's own bench
      - outside ``build/signoff``
    * - top, ``--release``
-     - RELEASE_VERDICT
+     - SIGNOFF PASS vsc: 31 passed; not applicable: frozen, rebuilt, faults
+       (record 67 of 67)
      - ``build/signoff/vsc_release``
 
 The lane's release run was written outside ``build/signoff``, so the top's
 level check in the runs after it read the lane's sign-off of run 12 (SIGNOFF
-PASS), not its release run.
+PASS, below the release bars), not its release run. The top's release verdict
+therefore does not carry the lane's release failure, and the design as a
+whole is not signed off at the release bars.
 
 Not run or not checked
 ----------------------
@@ -117,4 +120,5 @@ Not run or not checked
 - The lane's four surviving mutants have no test from the ports
   (``lane_mutants.rst``).
 - Review finding T5 stays open (``doc/design_review.rst``).
-- CI (``.ci/run``) on the release commit: CI_RESULT.
+- CI (``.ci/run``, clean clone, empty home folder) passed on ef95370, whose
+  documents the release commit completes.

@@ -30,18 +30,21 @@ d24da03 (`runs/release_1_0.rst`). In it:
 
 `make signoff` therefore exited non-zero. The top's sign-off was run again on
 run 12's databases with `--record`, which renewed `runs/signoff.csv`, and gave
-SIGNOFF PASS (30 groups pass; `runs/release_1_0.rst`). Both levels' databases
-of run 12 are thus signed off below the release bars.
+SIGNOFF PASS (30 groups pass; `runs/release_1_0.rst`). Both levels' final
+databases of run 12 therefore have SIGNOFF PASS, from two sign-off runs, and
+not yet from one `make signoff`.
 
-**The design is not signed off at the release bars.** The lane's release run
-(`--release`) fails on its mutants: the lane's own bench, the top's testbench,
+**The design is not signed off at the release bars.** The top's release run
+(`--release`) gives SIGNOFF PASS, with its level check reading the lane's
+sign-off of run 12. The lane's release run fails on its mutants: the lane's own bench, the top's testbench,
 catches 24 of 30 (80%, at least 85%). The extra bench that drives a lane at
 its own ports (`tb/vsc_lane_ports_tb.sv`) brings the score to 26 of 30
 (86.7%), but sign-off counts an extra bench only below the release bars. The
 four survivors are in `runs/lane_mutants.rst` with the reason for each.
 
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
-Every figure below names the run behind it, and the records are in `runs/`.
+Every figure below names the run behind it (run 12 is at commit d24da03),
+and the records are in `runs/`.
 
 ## Targets and results
 
