@@ -132,7 +132,7 @@ targets are the project's own flow runs and scripts.
        the lanes' TopMetal1 at a pitch of 100 um or less. The project's own
        script adds both levels' worst drops against 2.0% at 1.25 times peak.
      - ``signoff`` IR check at both levels, ``make ir-sum``: VDD 0.881% and
-       VSS 0.850% of the supply (run 12)
+       VSS 0.850% of the supply (run 13)
    * - R12
      - No spine width met both the 50% utilization and routing. At 202 um
        the 257-bit bus leaves about 314 vertical tracks for 250 to 360 lane
@@ -143,7 +143,7 @@ targets are the project's own flow runs and scripts.
        and utilization is measured over the spine less the band.
      - global route of run 11 with no overflow at the 472.80 um spine with
        the input side fenced north (``runs/outline_signoff.rst``), ``make
-       utilization``: 50.91% after run 11's ECO and 51.00% in run 12
+       utilization``: 50.91% after run 11's ECO and 51.00% in runs 12 and 13
    * - R13
      - The west channel carries about 140 nets on 190 raw tracks of Metal3
        and Metal5 in 40 um, and the platform's layer adjustment leaves only
@@ -183,7 +183,7 @@ targets are the project's own flow runs and scripts.
      - high
      - The EM check solves one combined network of top and lane grids from
        the six taps, with the lanes' currents at their cells.
-     - ``make em-check``: worst strap at 31.4% of its limit, worst via at 31.4% (run 12)
+     - ``make em-check``: worst strap at 31.4% of its limit, worst via at 31.4% (run 13)
    * - S3
      - A core reset alone changes outputs of the ``fabric_clk`` ports
        asynchronously, withdrawing ``vox_valid`` and glitching ``in_ready``.
@@ -251,7 +251,7 @@ targets are the project's own flow runs and scripts.
        run 11), so the top's ECO times both and swaps delay cells on such
        paths for shorter ones where hold allows.
      - sign-off of the second ECO round: hold +0.022 ns and setup
-       +0.269 ns in run 11, hold +0.038 ns and setup +0.264 ns in run 12
+       +0.269 ns in run 11, hold +0.038 ns and setup +0.264 ns in runs 12 and 13
    * - T4
      - The plan did not describe the fence, and still placed every top
        module at mid-height.
@@ -276,7 +276,7 @@ targets are the project's own flow runs and scripts.
        and 392 back in run 11's ECO, which took the top from 51.07% to
        50.91%.
      - ``make utilization`` and the sign-off antenna and drc groups of
-       run 11's ECO; in run 12 the first round took out 819 and put back
+       run 11's ECO; in runs 12 and 13 the first round took out 819 and put back
        427, and the top ended at 51.00%
    * - T7
      - The channel pins were sorted on the port buffers, which global

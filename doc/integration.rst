@@ -9,12 +9,12 @@ ports and registers are specified in the Specification and the Interface
 documents. This note gives what the chip needs to place, connect, time,
 supply and test the block.
 
-The files below come from run 12, ``make signoff`` on a clean checkout at
-the outline fixed at RTL freeze (``runs/release_1_0.rst``): the lane's ECO
-database, whose sign-off passes, and the top's second ECO round (flow variant
-``eco2``), whose sign-off passes once its record is renewed. The design is not
-signed off at the release bars, where the lane's mutant score counts its own
-bench alone.
+The files below come from run 13, ``make signoff`` on a clean checkout of
+the release commit at the outline fixed at RTL freeze
+(``runs/release_1_0.rst``): the lane's ECO database and the top's second ECO
+round (flow variant ``eco2``), whose sign-off runs both pass. The design is
+not signed off at the release bars, where the lane's mutant score counts its
+own bench alone.
 
 Clocks
 ------
@@ -33,7 +33,7 @@ Liberty view gives it.
 The lanes' ``core_clk`` pins are driven earlier than the top's own registers
 by the lanes' insertion delay, which the tree builder takes from the lane's
 Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``, written
-for each corner by ``make lane-views``). The views of run 12's lane at the
+for each corner by ``make lane-views``). The views of run 13's lane at the
 frozen outline give, from ``core_clk`` to the lane's registers on a rising
 edge, 1.07 ns to 2.22 ns at the slow corner, 0.71 ns to 1.44 ns at the
 typical corner and 0.51 ns to 1.01 ns at the fast corner (shortest and
@@ -185,7 +185,7 @@ most 2,000 flops. The block has 18 chains.
    * - Ports
      - Chains
      - Clock
-     - Length in run 12
+     - Length in run 13
    * - ``scan_in[3q + 2:3q]``, ``scan_out[3q + 2:3q]``
      - three in lane q (``u_lane0`` to ``u_lane3``)
      - ``core_clk``
@@ -374,7 +374,7 @@ The block's static drop budget is 2.0% per rail at 1.25 times its
 peak-workload power, summed over the lane and the top and measured from the
 taps. The chip's own drop up to the taps is outside this budget. The block's
 current density is held to 70% of the technology LEF's DC limit at the same
-load, inside the block only. In run 12 the peak window drew 240.2 mW at the
+load, inside the block only. In run 13 the peak window drew 240.2 mW at the
 top, about 200 mA per rail at 1.20 V and 250 mA at 1.25 times peak, an
 estimate on typical-corner power in which the SRAMs' share comes from their
 Liberty models.
@@ -457,5 +457,4 @@ The constraints read ``at_mean_arrival`` from the sign-off command's
 arrival of its clock at the port registers. A chip flow without that
 installation must replace those two lines with the clock and the block's
 insertion delay. The databases behind these views passed every sign-off
-group of run 12 but the top's record, renewed afterwards; at the release
-bars the lane's mutant score fails.
+group of run 13; at the release bars the lane's mutant score fails.

@@ -432,7 +432,7 @@ In a lane, a cell row is fed from a via stack every 50.4 um along each rail,
 so no cell is more than 25.2 um of followpin from its stack. The four cut
 levels of a stack are the largest resistance in that path.
 
-The grid was analysed on run 12's final databases at the frozen outline (the
+The grid was analysed on run 13's final databases at the frozen outline (the
 lane's ECO and the top's second ECO round, ``runs/release_1_0.rst``).
 The peak window drew 240.2 mW at the top. The figures rest on
 typical-corner power and, at the top, on the lanes' abstract views, so they
@@ -443,7 +443,7 @@ power comes from their Liberty models.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run 12, frozen outline
+   * - Run 13, frozen outline
      - ``VDD``
      - ``VSS``
      - Limit

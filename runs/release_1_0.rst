@@ -2,17 +2,23 @@ Release 1.0
 ===========
 
 Release 1.0 is the commit that carries this record. Its figures come from
-run 12, ``make signoff CORES=10`` on a clean clone of commit d24da03, with the
-build folder empty at the start (10:05 to 12:55, 170 minutes). The release
-commit differs from d24da03 only in documents, run records, pictures and
-``runs/signoff.csv``. After run 12, on its build folder and at the same
-commit, the top was signed off again with ``--record`` and both levels were
-run with ``--release``.
+run 13, ``make signoff CORES=10`` on a clean clone of that commit, with the
+build folder empty at the start. After run 13, on its build folder, both
+levels were run with ``--release``.
 
-The design is not signed off at the release bars: the lane's mutant score
-counts its own bench alone there, 24 of 30 (80%, at least 85%).
+This record and the README were written into the commit before run 13, from
+run 12's figures: runs 12 and 13 build from the same flow inputs (the
+commits between them change documents, run records, pictures and
+``runs/signoff.csv`` only), and the flow repeats exactly at a fixed thread
+count. The commit was landed only after each figure below had been compared
+with run 13's reports and found equal. Run times are left out, since they
+were not known when the record was written.
 
-Run 12
+Both levels give SIGNOFF PASS in run 13, and every own check passes. The
+design is not signed off at the release bars: the lane's mutant score counts
+its own bench alone there, 24 of 30 (80%, at least 85%).
+
+Run 13
 ------
 
 Stages, in the order ``make signoff`` gives them: the lane's flow, its base
@@ -21,34 +27,47 @@ views and sign-off, then the top's detailed route, the top's two ECO rounds
 with sign-off's extraction between them, the top's sign-off, and the own
 checks and hand-off with ``make -k``.
 
-Lane sign-off (``build/signoff/vsc_lane``)::
+Lane sign-off (``build/signoff/vsc_lane``), the tool's lines without their
+times::
 
-    PASS  slack        54 of 54 items passed, 108 s
-    PASS  clocks       15 of 15 items passed, 198 s
-    PASS  mutants      2 of 2 items passed, 1202 s
+    PASS  mutants      2 of 2 items passed
             note: all: 80.0% by the design's own bench alone, which is what binds at a release
             note: control: 85.0% by the design's own bench alone, which is what binds at a release
-    PASS  drc          3 of 3 items passed, 2302 s
     SIGNOFF PASS vsc_lane: 31 passed; not applicable: rebuilt, levels, faults
 
 Top sign-off (``build/signoff/vsc``, flow variant ``eco2``)::
 
-    PASS  slack        60 of 60 items passed, 100 s
-    PASS  clocks       24 of 24 items passed, 214 s
-    PASS  mutants      2 of 2 items passed, 886 s
-    PASS  drc          3 of 3 items passed, 1430 s
-    PASS  levels       1 of 1 items passed, 0 s
-    FAIL  record       66 of 67 items passed, 0 s
-            fail excepted_endpoints: 5066, recorded as 5086 (within 0.02)
-    SIGNOFF FAIL vsc (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+    PASS  levels       1 of 1 items passed
+    PASS  record       67 of 67 items passed
+    SIGNOFF PASS vsc: 31 passed; not applicable: frozen, rebuilt, faults
 
-The recorded top figures came from run 11's two ECO rounds, which were run by
-hand on run 11's build before they became stages of ``make signoff``. Run 12
-built the top again from an empty folder, and its ECO databases differ: 819
-repair diodes taken out against 829, setup +0.264 ns against +0.269 ns, hold
-+0.038 ns against +0.022 ns, cell area 720,582 um2 against 719,270 um2, and
-5,066 excepted endpoints against 5,086. Only the last lies outside the
-record's bound. ``make signoff`` exited 2, since the verdicts target failed.
+``make signoff`` exited 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Lane
+     - Top (``eco2``)
+   * - setup, slow
+     - +0.478 ns
+     - +0.264 ns (func and mbist)
+   * - hold, fast
+     - +0.129 ns
+     - +0.038 ns
+   * - clock slew
+     - 93.3 ps
+     - 63.8 ps
+   * - logic cells, registers
+     - 34,689 and 4,927
+     - 16,081 and 6,742
+   * - line and branch coverage
+     - 97.9% and 94.3%
+     - 98.5% and 95.4%
+   * - mutants, all and control
+     - 26 of 30, 18 of 20 (with the extra bench)
+     - 27 of 30, 20 of 20
 
 Own checks, in the same run, all passing:
 
@@ -57,7 +76,7 @@ Own checks, in the same run, all passing:
    :widths: 30 70
 
    * - Check
-     - Run 12
+     - Run 13
    * - ``four-state``
      - FOUR-STATE PASS
    * - ``scan-shift-final``
@@ -81,7 +100,7 @@ Own checks, in the same run, all passing:
 ``make handoff`` wrote every file that ``doc/integration.rst`` lists to
 ``build/handoff``.
 
-After run 12
+Release runs
 ------------
 
 .. list-table::
@@ -91,10 +110,6 @@ After run 12
    * - Run
      - Verdict
      - Output folder
-   * - top, ``--record``
-     - SIGNOFF PASS vsc: 30 passed; not applicable: frozen, rebuilt,
-       faults, record (65 figures written to ``runs/signoff.csv``)
-     - ``build/signoff/vsc_record``
    * - lane, ``--release``
      - SIGNOFF FAIL, 30 groups pass; mutants fail: 24 of 30 caught (80%) by
        the lane's own bench
@@ -105,20 +120,26 @@ After run 12
      - ``build/signoff/vsc_release``
 
 The lane's release run was written outside ``build/signoff``, so the top's
-level check in the runs after it read the lane's sign-off of run 12 (SIGNOFF
-PASS, below the release bars), not its release run. The top's release verdict
-therefore does not carry the lane's release failure, and the design as a
-whole is not signed off at the release bars.
+level check read the lane's sign-off of run 13 (SIGNOFF PASS, below the
+release bars), not its release run. The top's release verdict therefore does
+not carry the lane's release failure, and the design as a whole is not
+signed off at the release bars.
+
+Run 12
+------
+
+Run 12, ``make signoff CORES=10`` on a clean clone of commit d24da03, gave
+the same databases. Its top failed the record alone: 5,066 endpoints under
+timing exceptions against 5,086 recorded from run 11's two ECO rounds, which
+had been run by hand before they became stages of ``make signoff``. The
+top's sign-off with ``--record`` on run 12's databases renewed
+``runs/signoff.csv`` and passed (30 groups; record not applicable).
 
 Not run or not checked
 ----------------------
 
-- The release commit itself was not run through ``make signoff``; d24da03
-  was. The commits after it change no input of the flow, and of the
-  sign-off inputs only ``runs/signoff.csv``, which the top's run with
-  ``--record`` renewed.
-- The lane's four surviving mutants have no test from the ports
+- The lane's four surviving mutants have no test from the ports, and the two
+  that the extra bench catches (0 and 32) have none from the top's ports
   (``lane_mutants.rst``).
 - Review finding T5 stays open (``doc/design_review.rst``).
-- CI (``.ci/run``, clean clone, empty home folder) passed on ef95370, whose
-  documents the release commit completes.
+- The stricter antenna deck of the kit's notes was not run on the final GDS.

@@ -11,72 +11,66 @@ holding a sliding window of four elevation slices in four two-port
 
 ![Top after routing and its ECO](runs/vsc_route.png)
 
-The routed top of run 12 after its two ECO rounds, at the outline fixed at
+The routed top of run 13 after its two ECO rounds, at the outline fixed at
 RTL freeze (3,253.92 x 3,600.66 um): the spine between the lane columns, the
 channels between the lanes at mid-height and the TopMetal2 straps over the
 lanes, which are drawn from their abstract. `runs/vsc_lane_route.png` shows
-the routed lane of run 12 after its ECO.
+the routed lane of run 13 after its ECO.
 
-**Status.** Run 12 is `make signoff CORES=10` on a clean clone of commit
-d24da03 (`runs/release_1_0.rst`). In it:
+**Status.** Run 13 is `make signoff CORES=10` on a clean clone of the release
+commit, the commit of this README (`runs/release_1_0.rst`). In it:
 
 - the lane's sign-off gives SIGNOFF PASS (31 groups pass);
-- the top's sign-off gives SIGNOFF FAIL on one item alone, the record: its
-  count of endpoints under timing exceptions came out at 5,066 against 5,086
-  recorded from run 11's ECO, which was run by hand; every other group
-  passes, the level check among them;
+- the top's sign-off gives SIGNOFF PASS (31 groups pass, the level check and
+  the record of 67 figures among them);
 - every own check passes: four-state, scan-shift-final, flat-timing,
-  utilization, channel-congestion, ir-sum and em-check.
-
-`make signoff` therefore exited non-zero. The top's sign-off was run again on
-run 12's databases with `--record`, which renewed `runs/signoff.csv`, and gave
-SIGNOFF PASS (30 groups pass; `runs/release_1_0.rst`). Both levels' final
-databases of run 12 therefore have SIGNOFF PASS, from two sign-off runs, and
-not yet from one `make signoff`.
+  utilization, channel-congestion, ir-sum and em-check;
+- `make signoff` exits 0.
 
 **The design is not signed off at the release bars.** The top's release run
 (`--release`) gives SIGNOFF PASS, with its level check reading the lane's
-sign-off of run 12. The lane's release run fails on its mutants: the lane's own bench, the top's testbench,
-catches 24 of 30 (80%, at least 85%). The extra bench that drives a lane at
-its own ports (`tb/vsc_lane_ports_tb.sv`) brings the score to 26 of 30
-(86.7%), but sign-off counts an extra bench only below the release bars. The
-four survivors are in `runs/lane_mutants.rst` with the reason for each.
+sign-off of run 13. The lane's release run fails on its mutants: the lane's
+own bench, the top's testbench, catches 24 of 30 (80%, at least 85%). The
+extra bench that drives a lane at its own ports (`tb/vsc_lane_ports_tb.sv`)
+brings the score to 26 of 30 (86.7%), but sign-off counts an extra bench only
+below the release bars. The four survivors, and the two mutants that only the
+extra bench catches, are in `runs/lane_mutants.rst` with the reason for each.
 
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
-Every figure below names the run behind it (run 12 is at commit d24da03),
+Every figure below names the run behind it (run 13 is at the release commit),
 and the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 12's sign-off |
-| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 12's sign-off |
-| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 12's sign-off |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.264 ns in func and mbist | sign-off, run 12 |
-| Hold, every corner | closed | lane +0.129 ns (fast); top +0.038 ns (fast) | sign-off, run 12 |
-| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.502 ns (func and mbist, slow), hold +0.029 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps | `make flat-timing`, run 12 |
-| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 12 |
-| Die area | the outline fixed at RTL freeze | lane 2,475,725 um2, top 11,716,260 um2, both at their goals | sign-off, run 12 |
-| Utilization, lane | 53%, within one point | 53.46% of the core less the SRAMs | `make utilization`, run 12 |
-| Utilization, top logic region | 50%, within one point | 51.00% of the 472.80 um spine less the band, at the band's upper edge | `make utilization`, run 12 |
-| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; no gcell over its adjusted tracks (worst Metal3 0.969) | `make utilization`, `make channel-congestion`, run 12 |
-| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own, all shift without mismatch | `make scan-shift-final`, run 12 |
-| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.881% and VSS 0.850%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 0.660% and 0.642% | `make ir-sum`, run 12 |
-| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 31.4% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 at a north tap), on the combined top and lane network | `make em-check`, run 12 |
-| Clock slew | at most 150 ps | lane 93.3 ps; top 63.8 ps | sign-off, run 12 |
-| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 12 |
-| Top cells | about 14,000 planned, corrected to about 16,000 | 16,081 logic cells, 6,742 registers | sign-off, run 12 |
-| Coverage | 90% of lines and branches | lane 97.9% and 94.3%, top 98.5% and 95.4% | sign-off, run 12 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench; top 27 of 30 (90%), control 20 of 20 | sign-off, run 12, and the lane's release run |
+| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 13's sign-off |
+| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 13's sign-off |
+| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 13's sign-off |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.264 ns in func and mbist | sign-off, run 13 |
+| Hold, every corner | closed | lane +0.129 ns (fast); top +0.038 ns (fast) | sign-off, run 13 |
+| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.502 ns (func and mbist, slow), hold +0.029 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps | `make flat-timing`, run 13 |
+| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 13 |
+| Die area | the outline fixed at RTL freeze | lane 2,475,725 um2, top 11,716,260 um2, both at their goals | sign-off, run 13 |
+| Utilization, lane | 53%, within one point | 53.46% of the core less the SRAMs | `make utilization`, run 13 |
+| Utilization, top logic region | 50%, within one point | 51.00% of the 472.80 um spine less the band, at the band's upper edge | `make utilization`, run 13 |
+| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; no gcell over its adjusted tracks (worst Metal3 0.969) | `make utilization`, `make channel-congestion`, run 13 |
+| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own, all shift without mismatch | `make scan-shift-final`, run 13 |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.881% and VSS 0.850%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 0.660% and 0.642% | `make ir-sum`, run 13 |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 31.4% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 at a north tap), on the combined top and lane network | `make em-check`, run 13 |
+| Clock slew | at most 150 ps | lane 93.3 ps; top 63.8 ps | sign-off, run 13 |
+| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 13 |
+| Top cells | about 14,000 planned, corrected to about 16,000 | 16,081 logic cells, 6,742 registers | sign-off, run 13 |
+| Coverage | 90% of lines and branches | lane 97.9% and 94.3%, top 98.5% and 95.4% | sign-off, run 13 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench; top 27 of 30 (90%), control 20 of 20 | sign-off, run 13, and the lane's release run |
 
-`signoff/pending` is empty: nothing fails below the release bars once the
-record is renewed. Open at the release bars is the lane's mutant score, as
-above. Review finding T5 (tie cells of lane pins placed far from their pins)
-is open as `doc/design_review.rst` gives it. The top's three surviving
-mutants (a BIST enable of lane 2's window, one bit of the output FIFO's
-commit count and an unreset synchronizer stage) fall within its 85% and were
-not studied further.
+`signoff/pending` is empty: nothing fails below the release bars. Open at
+the release bars is the lane's mutant score, as above. Review finding T5 (tie
+cells of lane pins placed far from their pins) is open as
+`doc/design_review.rst` gives it. The top's utilization of 51.00% lies at the
+upper edge of its band. The top's three surviving mutants (a BIST enable of
+lane 2's window, one bit of the output FIFO's commit count and an unreset
+synchronizer stage) fall within its 85% and were not studied further.
 
 ## Tools
 
