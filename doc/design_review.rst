@@ -16,6 +16,10 @@ by destination, and a second electrical repair after global route). It read
 the change and a global placement of it before the change was built through
 global route.
 
+Row U1 was found after the final build, by the stricter copy of the kit's
+antenna deck that counts a driver's diffusion only where a lower layer joins
+it, run on run 12's top GDS. It is open.
+
 Runs named ``+test=NAME`` are runs of the top-level testbench, and ``make``
 targets are the project's own flow runs and scripts.
 
@@ -328,3 +332,16 @@ targets are the project's own flow runs and scripts.
        chain numbers follow the RTL's lane connections (``scan_in[5:0]`` to
        lanes 0 and 1), which the floorplan check now holds.
      - ``make floorplan-check``
+   * - U1
+     - Inside the lane, gates of three SRAMs' input pins exceed the antenna
+       ratio of 200 in the stricter deck: 259.9 and 259.7 (banks 1 and 0,
+       north strip, mostly Metal2 and Metal3), 222.2 (bank 0) and 215.3
+       (bank 2, south strip). At the top, one input of an output FIFO flop
+       reads 200.3. The kit's deck in sign-off's drc group and the flow's
+       antenna check pass all of them.
+     - high
+     - Not fixed in release 1.0. A fix is a repair diode on each of these
+       SRAM input nets in the lane's flow, which changes the lane's layout
+       and needs a new build of both levels.
+     - stricter antenna deck on run 12's top GDS (``runs/release_1_0.rst``);
+       open

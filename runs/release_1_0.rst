@@ -125,6 +125,50 @@ release bars), not its release run. The top's release verdict therefore does
 not carry the lane's release failure, and the design as a whole is not
 signed off at the release bars.
 
+Stricter antenna deck
+---------------------
+
+Sign-off's drc group runs the kit's antenna deck, which counts a driver that
+only a higher metal joins. The stricter copy of the deck that the kit's
+closing notes give (the driver's diffusion counted only where a lower layer
+joins it) was run by hand on run 12's top GDS (``vsc``, flow variant
+``eco2``), in deep mode with two threads: 20 minutes, exit 0, Ant.b items
+only. By lane-local coordinates and the cell under them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - Cell
+     - Gate
+     - Ratio
+     - Layers
+   * - ``vsc_lane``
+     - ``u_window.g_bank[1].u_sram/u_macro`` at (1040.99, 1438.3)
+     - 259.9
+     - Metal2 92.6, Metal3 160.9, Metal4 5.5
+   * - ``vsc_lane``
+     - ``u_window.g_bank[0].u_sram/u_macro`` at (372.98, 1438.3)
+     - 259.7
+     - Metal2 258.8
+   * - ``vsc_lane``
+     - ``u_window.g_bank[0].u_sram/u_macro`` at (372.98, 1442.6)
+     - 222.2
+     - Metal2 221.3
+   * - ``vsc_lane``
+     - ``u_window.g_bank[2].u_sram/u_macro`` at (349.01, 339.3)
+     - 215.3
+     - Metal2 and Metal3
+   * - ``vsc``
+     - D or scan input of ``u_merger/u_output_fifo/vox_data[7]`` at
+       (1746.4, 1769.6)
+     - 200.3
+     - up to Metal4
+
+The lane cell stands four times in the top, so each lane carries the first
+four. The limit is 200; the kit's notes let a ratio up to 220 stand, which
+only the last meets. This is review finding U1, open in release 1.0.
+
 Run 12
 ------
 
@@ -142,4 +186,5 @@ Not run or not checked
   that the extra bench catches (0 and 32) have none from the top's ports
   (``lane_mutants.rst``).
 - Review finding T5 stays open (``doc/design_review.rst``).
-- The stricter antenna deck of the kit's notes was not run on the final GDS.
+- The stricter antenna deck was run on run 12's top GDS, not on run 13's,
+  and finds U1 above; the lane's GDS was not run through it on its own.

@@ -67,7 +67,10 @@ and the records are in `runs/`.
 `signoff/pending` is empty: nothing fails below the release bars. Open at
 the release bars is the lane's mutant score, as above. Review finding T5 (tie
 cells of lane pins placed far from their pins) is open as
-`doc/design_review.rst` gives it. The top's utilization of 51.00% lies at the
+`doc/design_review.rst` gives it. Review finding U1 is open: the stricter
+copy of the kit's antenna deck, which sign-off does not run, finds gates of
+three SRAMs' input pins inside the lane at antenna ratios of up to 259.9
+against 200 (`runs/release_1_0.rst`), which the kit's deck passes. The top's utilization of 51.00% lies at the
 upper edge of its band. The top's three surviving mutants (a BIST enable of
 lane 2's window, one bit of the output FIFO's commit count and an unreset
 synchronizer stage) fall within its 85% and were not studied further.
