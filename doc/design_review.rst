@@ -18,7 +18,8 @@ global route.
 
 Row U1 was found after the final build, by the stricter copy of the kit's
 antenna deck that counts a driver's diffusion only where a lower layer joins
-it, run on run 12's top GDS. It is open.
+it, run on run 12's top GDS. It is open. Row U2 was found by run 13, the
+second ``make signoff`` of the same flow inputs. It is open.
 
 Runs named ``+test=NAME`` are runs of the top-level testbench, and ``make``
 targets are the project's own flow runs and scripts.
@@ -135,8 +136,8 @@ targets are the project's own flow runs and scripts.
      - The top carries north-south current on TopMetal2 trunks and crosses
        the lanes' TopMetal1 at a pitch of 100 um or less. The project's own
        script adds both levels' worst drops against 2.0% at 1.25 times peak.
-     - ``signoff`` IR check at both levels, ``make ir-sum``: VDD 0.881% and
-       VSS 0.850% of the supply (run 13)
+     - ``signoff`` IR check at both levels, ``make ir-sum``: VDD 0.831% and
+       VSS 0.846% of the supply (run 13)
    * - R12
      - No spine width met both the 50% utilization and routing. At 202 um
        the 257-bit bus leaves about 314 vertical tracks for 250 to 360 lane
@@ -147,7 +148,8 @@ targets are the project's own flow runs and scripts.
        and utilization is measured over the spine less the band.
      - global route of run 11 with no overflow at the 472.80 um spine with
        the input side fenced north (``runs/outline_signoff.rst``), ``make
-       utilization``: 50.91% after run 11's ECO and 51.00% in runs 12 and 13
+       utilization``: 50.91% after run 11's ECO, 51.00% in run 12 and 51.22% in run 13,
+       over the band (open, U2)
    * - R13
      - The west channel carries about 140 nets on 190 raw tracks of Metal3
        and Metal5 in 40 um, and the platform's layer adjustment leaves only
@@ -187,7 +189,7 @@ targets are the project's own flow runs and scripts.
      - high
      - The EM check solves one combined network of top and lane grids from
        the six taps, with the lanes' currents at their cells.
-     - ``make em-check``: worst strap at 31.4% of its limit, worst via at 31.4% (run 13)
+     - ``make em-check``: worst strap at 34.0% of its limit, worst via at 31.4% (run 13)
    * - S3
      - A core reset alone changes outputs of the ``fabric_clk`` ports
        asynchronously, withdrawing ``vox_valid`` and glitching ``in_ready``.
@@ -255,7 +257,8 @@ targets are the project's own flow runs and scripts.
        run 11), so the top's ECO times both and swaps delay cells on such
        paths for shorter ones where hold allows.
      - sign-off of the second ECO round: hold +0.022 ns and setup
-       +0.269 ns in run 11, hold +0.038 ns and setup +0.264 ns in runs 12 and 13
+       +0.269 ns in run 11, hold +0.038 ns and setup +0.264 ns in run 12,
+       hold +0.033 ns and setup +0.394 ns in run 13
    * - T4
      - The plan did not describe the fence, and still placed every top
        module at mid-height.
@@ -280,8 +283,9 @@ targets are the project's own flow runs and scripts.
        and 392 back in run 11's ECO, which took the top from 51.07% to
        50.91%.
      - ``make utilization`` and the sign-off antenna and drc groups of
-       run 11's ECO; in runs 12 and 13 the first round took out 819 and put back
-       427, and the top ended at 51.00%
+       run 11's ECO; in run 12 the first round took out 819 and put back
+       427, and the top ended at 51.00%; in run 13 it took out 823, and
+       the top ended at 51.22%
    * - T7
      - The channel pins were sorted on the port buffers, which global
        placement leaves beside the pins first given, so the order followed
@@ -345,3 +349,15 @@ targets are the project's own flow runs and scripts.
        and needs a new build of both levels.
      - stricter antenna deck on run 12's top GDS (``runs/release_1_0.rst``);
        open
+   * - U2
+     - The top's flow does not repeat between clean builds at a fixed thread
+       count. Runs 12 and 13 agree through global placement and part at the
+       clock tree step, whose leaf taps are made in the order of the
+       block's nets after the tree builder, which differs between the runs.
+       Run 13's top then fails the capacitance of one port buffer (636.8 fF
+       against 600 fF), the record's count of excepted endpoints (5,080
+       against 5,066) and the utilization band (51.22%).
+     - high
+     - Not fixed. A fix makes the taps' order and names independent of the
+       database's order, and then needs two clean builds that agree.
+     - ``make signoff`` runs 12 and 13 (``runs/release_1_0.rst``); open

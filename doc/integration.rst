@@ -10,11 +10,11 @@ documents. This note gives what the chip needs to place, connect, time,
 supply and test the block.
 
 The files below come from run 13, ``make signoff`` on a clean checkout of
-the release commit at the outline fixed at RTL freeze
-(``runs/release_1_0.rst``): the lane's ECO database and the top's second ECO
-round (flow variant ``eco2``), whose sign-off runs both pass. The design is
-not signed off at the release bars, where the lane's mutant score counts its
-own bench alone.
+commit de3070b at the outline fixed at RTL freeze
+(``runs/release_1_0.rst``): the lane's ECO database, whose sign-off passes,
+and the top's second ECO round (flow variant ``eco2``), whose sign-off fails
+on the capacitance of one port buffer (``vox_data[33]``, 636.8 fF against
+600 fF) and on its record. The design is not signed off.
 
 Clocks
 ------
@@ -456,5 +456,6 @@ The constraints read ``at_mean_arrival`` from the sign-off command's
 ``/opt/signoff/sdc.tcl``, which sets each port's delay against the mean
 arrival of its clock at the port registers. A chip flow without that
 installation must replace those two lines with the clock and the block's
-insertion delay. The databases behind these views passed every sign-off
-group of run 13; at the release bars the lane's mutant score fails.
+insertion delay. The lane's database behind these views passed every
+sign-off group of run 13, and the top's failed electrical and record; at the
+release bars the lane's mutant score fails.

@@ -452,14 +452,14 @@ power comes from their Liberty models.
      - 0.464 mV
      - 9.6 mV
    * - top drop at peak
-     - 7.920 mV
-     - 7.700 mV
+     - 7.440 mV
+     - 7.660 mV
      - 9.6 mV
    * - sum at 1.25 times peak
-     - 10.572 mV (0.881%)
-     - 10.205 mV (0.850%)
+     - 9.973 mV (0.831%)
+     - 10.155 mV (0.846%)
      - 24 mV (2.0%)
    * - worst strap or via at 1.25 times peak
      - 30.9% (TopVia2 at a north tap)
-     - 31.4% (Metal1 rail in the spine)
+     - 34.0% (Metal1 rail in the spine)
      - 70%

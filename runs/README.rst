@@ -60,7 +60,7 @@ top, run 11 ECO round 2   sign-off      +0.269       0.0          +0.022     n/a
 lane, run 12 sign-off     sign-off      +0.478       0.0          +0.129     n/a       drc pass   53.46% of core        ``release_1_0.rst``
 top, run 12 sign-off      sign-off      +0.264       0.0          +0.038     n/a       drc pass   51.00% of spine       ``release_1_0.rst``
 lane, run 13 sign-off     sign-off      +0.478       0.0          +0.129     n/a       drc pass   53.46% of core        ``release_1_0.rst``
-top, run 13 sign-off      sign-off      +0.264       0.0          +0.038     n/a       drc pass   51.00% of spine       ``release_1_0.rst``
+top, run 13 sign-off      sign-off      +0.394       0.0          +0.033     n/a       drc pass   51.22% of spine       ``release_1_0.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit
@@ -86,14 +86,15 @@ Run 9's sign-off row gives the sum over its 23 failing setup endpoints and
 its worst hold of any mode, in shift at the fast corner. Runs 10 to 13
 are ``make signoff`` from a clean checkout; run 10's sign-off row gives the
 sum over its 11 failing setup endpoints and its worst hold, at the fast
-corner. The rows of runs 12 and 13 are their ECO databases.
+corner. The rows of runs 12 and 13 are their ECO databases; run 13's top fails
+its sign-off on one port's capacitance and on the record.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that later runs are compared with. Its lane rows come from the lane's
 sign-off at the frozen outline (``top_outline.rst``) and its top rows from the top's sign-off with ``--record`` on
 run 12's databases (``release_1_0.rst``).
 
-Pictures: ``vsc_route.png`` (the routed top of run 13 after its second ECO round, lanes drawn from their abstract), ``vsc_congestion.png`` (global-route demand over capacity by layer of try F at the frozen outline, ``top_outline.rst``, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane of run 13 after its ECO), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
+Pictures: ``vsc_route.png`` (the routed top of run 12 after its second ECO round, lanes drawn from their abstract), ``vsc_congestion.png`` (global-route demand over capacity by layer of try F at the frozen outline, ``top_outline.rst``, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane of run 12, which run 13 repeats, after its ECO), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,
 the spine and the top's TopMetal2 straps; the lanes are drawn from their
 abstract, which has no cells). Both were drawn by ``scripts/layout_picture.py``

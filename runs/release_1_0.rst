@@ -2,21 +2,21 @@ Release 1.0
 ===========
 
 Release 1.0 is the commit that carries this record. Its figures come from
-run 13, ``make signoff CORES=10`` on a clean clone of that commit, with the
-build folder empty at the start. After run 13, on its build folder, both
-levels were run with ``--release``.
+run 13, ``make signoff CORES=10`` on a clean clone of commit de3070b, with
+the build folder empty at the start (15:10 to 18:36, 206 minutes). The flow,
+constraints and sign-off inputs of de3070b equal those of run 12's commit
+d24da03 but ``runs/signoff.csv``, which the top's run with ``--record``
+renewed from run 12; the commits from de3070b to the release commit change
+documents only.
 
-This record and the README were written into the commit before run 13, from
-run 12's figures: runs 12 and 13 build from the same flow inputs (the
-commits between them change documents, run records, pictures and
-``runs/signoff.csv`` only), and the flow repeats exactly at a fixed thread
-count. The commit was landed only after each figure below had been compared
-with run 13's reports and found equal. Run times are left out, since they
-were not known when the record was written.
+Commits 70d71bb and de3070b carried a README and this record written before
+run 13, from run 12's figures, on the reading that the flow repeats exactly
+at a fixed thread count. Run 13 did not bear that out at the top, and the
+release commit replaces those texts with run 13's figures.
 
-Both levels give SIGNOFF PASS in run 13, and every own check passes. The
-design is not signed off at the release bars: the lane's mutant score counts
-its own bench alone there, 24 of 30 (80%, at least 85%).
+The design is not signed off: in run 13 the top's sign-off fails and the
+top's utilization is over its band. At the release bars the lane's mutant
+score counts its own bench alone, 24 of 30 (80%, at least 85%).
 
 Run 13
 ------
@@ -27,49 +27,78 @@ views and sign-off, then the top's detailed route, the top's two ECO rounds
 with sign-off's extraction between them, the top's sign-off, and the own
 checks and hand-off with ``make -k``.
 
-Lane sign-off (``build/signoff/vsc_lane``), the tool's lines without their
-times::
+Lane sign-off (``build/signoff/vsc_lane``)::
 
-    PASS  mutants      2 of 2 items passed
+    PASS  mutants      2 of 2 items passed, 1243 s
             note: all: 80.0% by the design's own bench alone, which is what binds at a release
             note: control: 85.0% by the design's own bench alone, which is what binds at a release
     SIGNOFF PASS vsc_lane: 31 passed; not applicable: rebuilt, levels, faults
 
 Top sign-off (``build/signoff/vsc``, flow variant ``eco2``)::
 
-    PASS  levels       1 of 1 items passed
-    PASS  record       67 of 67 items passed
-    SIGNOFF PASS vsc: 31 passed; not applicable: frozen, rebuilt, faults
+    FAIL  electrical   25 of 28 items passed, 112 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst output6179/X 636.8 fF (at most 600)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst output6179/X 636.8 fF (at most 600)
+            fail capacitance/mbist/slow_1p08V_125C: 1 pins over; worst output6179/X 636.8 fF (at most 600)
+    FAIL  record       66 of 67 items passed, 0 s
+            fail excepted_endpoints: 5080, recorded as 5066 (within 0.02)
+    SIGNOFF FAIL vsc (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, rebuilt, faults
 
-``make signoff`` exited 0.
+``output6179`` is the port buffer of ``vox_data[33]``. It stands in the spine
+at (1696.8, 1383.5) um, and its pin is on the east edge in the east channel,
+about 1,550 um away.
+
+The lane's databases, views and sign-off figures equal run 12's (the final
+DEF, LEF and Liberty compared byte for byte; of 247 figures only the bench's
+run time differs). The top's differ:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 40 30 30
 
-   * - Figure
-     - Lane
-     - Top (``eco2``)
-   * - setup, slow
-     - +0.478 ns
-     - +0.264 ns (func and mbist)
+   * - Top figure (sign-off, ``eco2``)
+     - Run 12
+     - Run 13
+   * - setup, slow (func and mbist)
+     - +0.264 ns
+     - +0.394 ns
    * - hold, fast
-     - +0.129 ns
      - +0.038 ns
+     - +0.033 ns (shift)
    * - clock slew
-     - 93.3 ps
      - 63.8 ps
-   * - logic cells, registers
-     - 34,689 and 4,927
-     - 16,081 and 6,742
-   * - line and branch coverage
-     - 97.9% and 94.3%
-     - 98.5% and 95.4%
-   * - mutants, all and control
-     - 26 of 30, 18 of 20 (with the extra bench)
-     - 27 of 30, 20 of 20
+     - 67.8 ps
+   * - cell area
+     - 720,582 um2
+     - 723,737 um2
+   * - placed cells
+     - 28,966
+     - 29,169
+   * - timed and excepted endpoints
+     - 50,293 and 5,066
+     - 50,300 and 5,080
+   * - port capacitance, worst
+     - within 600 fF
+     - 636.8 fF (``output6179/X``)
+   * - repair diodes taken out in the first ECO round
+     - 819
+     - 823
+   * - verdict
+     - FAIL on the record alone (then renewed)
+     - FAIL on electrical and record
 
-Own checks, in the same run, all passing:
+Where the builds part: the top's results of both runs were compared stage by
+stage. Synthesis, floorplan, grid and I/O placement databases are equal byte
+for byte. After global placement the databases differ in their bytes, but a
+listing of every instance's master and location and every net's connections
+and pins is equal. The clock tree step's log is the first to differ: its
+leaf-tap messages (``flow/common/clock_leaves.tcl``, FLW-0952) name the same
+taps in another order, since the step walks ``getNets`` of the block, whose
+order after the tree builder differs between the runs. From there placement,
+repair and routing part. The step's order is not the only possible source;
+the stages after it were not compared further.
+
+Own checks, in the same run:
 
 .. list-table::
    :header-rows: 1
@@ -81,49 +110,35 @@ Own checks, in the same run, all passing:
      - FOUR-STATE PASS
    * - ``scan-shift-final``
      - lane 3 chains of 1,624 to 1,625 flops; top 18 chains (the lanes' 12,
-       two of 852 and four of 1,258 to 1,260); no mismatch, no unknown
+       two of 852 and four of 1,258 to 1,260); no mismatch, no unknown; PASS
    * - ``flat-timing``
-     - setup +0.502 ns (func and mbist, slow), hold +0.029 ns (fast); the
-       lanes' flat hold within 1 ps of their own sign-off
+     - setup +0.394 ns (func and mbist, slow), hold +0.033 ns (shift, fast);
+       the lanes' flat hold within 1 ps of their own sign-off; PASS
    * - ``utilization``
-     - lane 53.46% (band 52% to 54%), top 51.00% (band 49% to 51%); channels
-       39.90 um
+     - lane 53.46% (band 52% to 54%) PASS; top 51.22% (band 49% to 51%)
+       FAIL; channels 39.90 um
    * - ``channel-congestion``
-     - no gcell over its adjusted tracks; worst 0.969 (east channel, Metal3)
+     - no gcell over its adjusted tracks; worst 0.991 (west channel,
+       Metal5); PASS
    * - ``ir-sum``
-     - VDD 0.881%, VSS 0.850% at 1.25 times peak (lane 0.538 and 0.464 mV,
-       top 7.920 and 7.700 mV)
+     - VDD 0.831%, VSS 0.846% at 1.25 times peak (lane 0.538 and 0.464 mV,
+       top 7.440 and 7.660 mV); PASS
    * - ``em-check``
-     - worst 31.4% (Metal1 ``VSS`` in the spine), via 31.4% (TopVia2 at a
-       north tap)
+     - worst 34.0% (Metal1 ``VSS`` in the spine), via 31.4% (TopVia2 at a
+       north tap); PASS
 
 ``make handoff`` wrote every file that ``doc/integration.rst`` lists to
-``build/handoff``.
+``build/handoff``, from run 13's databases.
 
 Release runs
 ------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Run
-     - Verdict
-     - Output folder
-   * - lane, ``--release``
-     - SIGNOFF FAIL, 30 groups pass; mutants fail: 24 of 30 caught (80%) by
-       the lane's own bench
-     - outside ``build/signoff``
-   * - top, ``--release``
-     - SIGNOFF PASS vsc: 31 passed; not applicable: frozen, rebuilt, faults
-       (record 67 of 67)
-     - ``build/signoff/vsc_release``
-
-The lane's release run was written outside ``build/signoff``, so the top's
-level check read the lane's sign-off of run 13 (SIGNOFF PASS, below the
-release bars), not its release run. The top's release verdict therefore does
-not carry the lane's release failure, and the design as a whole is not
-signed off at the release bars.
+The release runs were not repeated on run 13. On run 12's build at commit
+c23da96 the lane's release run gave SIGNOFF FAIL on its mutants (24 of 30
+by its own bench; 30 groups pass), and the top's gave SIGNOFF PASS (31
+groups, record 67 of 67), its level check reading the lane's sign-off of run
+12 (``build/signoff/vsc_release``; the lane's release run was written
+outside ``build/signoff``).
 
 Stricter antenna deck
 ---------------------
@@ -172,16 +187,20 @@ only the last meets. This is review finding U1, open in release 1.0.
 Run 12
 ------
 
-Run 12, ``make signoff CORES=10`` on a clean clone of commit d24da03, gave
-the same databases. Its top failed the record alone: 5,066 endpoints under
-timing exceptions against 5,086 recorded from run 11's two ECO rounds, which
-had been run by hand before they became stages of ``make signoff``. The
-top's sign-off with ``--record`` on run 12's databases renewed
-``runs/signoff.csv`` and passed (30 groups; record not applicable).
+Run 12, ``make signoff CORES=10`` on a clean clone of commit d24da03 (10:05
+to 12:55, 170 minutes), gave the lane SIGNOFF PASS and the top SIGNOFF FAIL
+on the record alone: 5,066 endpoints under timing exceptions against 5,086
+recorded from run 11's two ECO rounds, which had been run by hand. Every own
+check passed (top utilization 51.00%). The top's sign-off with ``--record``
+on run 12's databases renewed ``runs/signoff.csv`` and passed (30 groups;
+record not applicable).
 
 Not run or not checked
 ----------------------
 
+- No ``make signoff`` of this commit; run 13 is of de3070b, and the commits
+  after it change documents only.
+- The release runs on run 13's build.
 - The lane's four surviving mutants have no test from the ports, and the two
   that the extra bench catches (0 and 32) have none from the top's ports
   (``lane_mutants.rst``).

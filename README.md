@@ -11,25 +11,40 @@ holding a sliding window of four elevation slices in four two-port
 
 ![Top after routing and its ECO](runs/vsc_route.png)
 
-The routed top of run 13 after its two ECO rounds, at the outline fixed at
+The routed top of run 12 after its two ECO rounds, at the outline fixed at
 RTL freeze (3,253.92 x 3,600.66 um): the spine between the lane columns, the
 channels between the lanes at mid-height and the TopMetal2 straps over the
 lanes, which are drawn from their abstract. `runs/vsc_lane_route.png` shows
-the routed lane of run 13 after its ECO.
+the routed lane of run 12 after its ECO, which run 13 repeats.
 
-**Status.** Run 13 is `make signoff CORES=10` on a clean clone of the release
-commit, the commit of this README (`runs/release_1_0.rst`). In it:
+**Status. The design is not signed off.** Run 13 is `make signoff CORES=10`
+on a clean clone of commit de3070b, whose flow, constraints and sign-off
+inputs equal those of run 12's commit d24da03; the commits after de3070b
+change documents only (`runs/release_1_0.rst`). In it:
 
-- the lane's sign-off gives SIGNOFF PASS (31 groups pass);
-- the top's sign-off gives SIGNOFF PASS (31 groups pass, the level check and
-  the record of 67 figures among them);
-- every own check passes: four-state, scan-shift-final, flat-timing,
-  utilization, channel-congestion, ir-sum and em-check;
-- `make signoff` exits 0.
+- the lane's sign-off gives SIGNOFF PASS (31 groups pass), with databases
+  equal to run 12's;
+- the top's sign-off gives SIGNOFF FAIL on two items: capacitance, where the
+  port buffer of `vox_data[33]` (`output6179`, in the spine) drives 636.8 fF
+  across the east channel to its pin on the east edge (at most 600 fF), and
+  the record, where 5,080 endpoints under timing exceptions stand against
+  5,066 recorded from run 12;
+- the own checks pass but utilization, where the top reaches 51.22% against
+  its band of 49% to 51%;
+- `make signoff` exits 2.
 
-**The design is not signed off at the release bars.** The top's release run
-(`--release`) gives SIGNOFF PASS, with its level check reading the lane's
-sign-off of run 13. The lane's release run fails on its mutants: the lane's
+The top's flow does not repeat between clean builds at a fixed thread count.
+Runs 12 and 13 agree through global placement (placements and connections
+compared equal) and part at the clock tree stage, where the leaf-tap step
+(`flow/common/clock_leaves.tcl`) meets the tree's nets in a different order
+and names and places its taps in that order. Run 12's top, with the same
+inputs, passed every group but the record, and the record was then renewed
+from it; run 13's top lands on the other side of three bounds. This is open
+(review finding U2).
+
+**At the release bars.** The top's release run
+(`--release`) gave SIGNOFF PASS, with its level check reading the lane's
+sign-off of run 12, on run 12's build at commit c23da96. The lane's release run fails on its mutants: the lane's
 own bench, the top's testbench, catches 24 of 30 (80%, at least 85%). The
 extra bench that drives a lane at its own ports (`tb/vsc_lane_ports_tb.sv`)
 brings the score to 26 of 30 (86.7%), but sign-off counts an extra bench only
@@ -37,7 +52,7 @@ below the release bars. The four survivors, and the two mutants that only the
 extra bench catches, are in `runs/lane_mutants.rst` with the reason for each.
 
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
-Every figure below names the run behind it (run 13 is at the release commit),
+Every figure below names the run behind it (run 13 is at commit de3070b),
 and the records are in `runs/`.
 
 ## Targets and results
@@ -47,33 +62,45 @@ and the records are in `runs/`.
 | Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 13's sign-off |
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 13's sign-off |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 13's sign-off |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.264 ns in func and mbist | sign-off, run 13 |
-| Hold, every corner | closed | lane +0.129 ns (fast); top +0.038 ns (fast) | sign-off, run 13 |
-| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.502 ns (func and mbist, slow), hold +0.029 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps | `make flat-timing`, run 13 |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.394 ns in func and mbist | sign-off, run 13 |
+| Hold, every corner | closed | lane +0.129 ns (fast); top +0.033 ns (fast, shift) | sign-off, run 13 |
+| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.394 ns (func and mbist, slow), hold +0.033 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps | `make flat-timing`, run 13 |
 | Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 13 |
+| Slew and capacitance | within the Liberty limits | lane within; top one pin over, `output6179/X` (port `vox_data[33]`) at 636.8 fF against 600 fF at the slow corner in every mode | sign-off, run 13 |
 | Die area | the outline fixed at RTL freeze | lane 2,475,725 um2, top 11,716,260 um2, both at their goals | sign-off, run 13 |
 | Utilization, lane | 53%, within one point | 53.46% of the core less the SRAMs | `make utilization`, run 13 |
-| Utilization, top logic region | 50%, within one point | 51.00% of the 472.80 um spine less the band, at the band's upper edge | `make utilization`, run 13 |
-| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; no gcell over its adjusted tracks (worst Metal3 0.969) | `make utilization`, `make channel-congestion`, run 13 |
+| Utilization, top logic region | 50%, within one point | 51.22% of the 472.80 um spine less the band, over the band (fails); 51.00% in run 12 | `make utilization`, run 13 |
+| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; no gcell over its adjusted tracks (worst Metal5 0.991) | `make utilization`, `make channel-congestion`, run 13 |
 | Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own, all shift without mismatch | `make scan-shift-final`, run 13 |
-| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.881% and VSS 0.850%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 0.660% and 0.642% | `make ir-sum`, run 13 |
-| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 31.4% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 at a north tap), on the combined top and lane network | `make em-check`, run 13 |
-| Clock slew | at most 150 ps | lane 93.3 ps; top 63.8 ps | sign-off, run 13 |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.831% and VSS 0.846%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 0.620% and 0.638% | `make ir-sum`, run 13 |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 34.0% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 at a north tap), on the combined top and lane network | `make em-check`, run 13 |
+| Clock slew | at most 150 ps | lane 93.3 ps; top 67.8 ps | sign-off, run 13 |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 13 |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,081 logic cells, 6,742 registers | sign-off, run 13 |
 | Coverage | 90% of lines and branches | lane 97.9% and 94.3%, top 98.5% and 95.4% | sign-off, run 13 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench; top 27 of 30 (90%), control 20 of 20 | sign-off, run 13, and the lane's release run |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench; top 27 of 30 (90%), control 20 of 20 | sign-off, run 13, and the lane's release run on run 12's build |
 
-`signoff/pending` is empty: nothing fails below the release bars. Open at
-the release bars is the lane's mutant score, as above. Review finding T5 (tie
-cells of lane pins placed far from their pins) is open as
-`doc/design_review.rst` gives it. Review finding U1 is open: the stricter
-copy of the kit's antenna deck, which sign-off does not run, finds gates of
-three SRAMs' input pins inside the lane at antenna ratios of up to 259.9
-against 200 (`runs/release_1_0.rst`), which the kit's deck passes. The top's utilization of 51.00% lies at the
-upper edge of its band. The top's three surviving mutants (a BIST enable of
-lane 2's window, one bit of the output FIFO's commit count and an unreset
-synchronizer stage) fall within its 85% and were not studied further.
+Open items, each with its best figure:
+
+- The top's sign-off in one `make signoff`: run 13 fails capacitance (one
+  port buffer, 636.8 fF against 600 fF) and the record (5,080 excepted
+  endpoints against 5,066); run 12 failed the record alone. The cause is
+  that the top's flow does not repeat between clean builds (U2).
+- The top's utilization: 51.22% in run 13, over its band of 49% to 51%;
+  51.00% in run 12.
+- The lane's mutant score at the release bars, as above.
+- Review finding T5 (tie cells of lane pins placed far from their pins), as
+  `doc/design_review.rst` gives it.
+- Review finding U1: the stricter copy of the kit's antenna deck, which
+  sign-off does not run, finds gates of three SRAMs' input pins inside the
+  lane at antenna ratios of up to 259.9 against 200 (`runs/release_1_0.rst`),
+  which the kit's deck passes.
+
+`signoff/pending` is empty: it lists only items missed after three
+attempts, and these are not. The top's three surviving mutants (a BIST
+enable of lane 2's window, one bit of the output FIFO's commit count and an
+unreset synchronizer stage) fall within its 85% and were not studied
+further.
 
 ## Tools
 
