@@ -5,7 +5,8 @@ CORES = 8
 # floorplan's constraint copy before the step that writes it
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(CORES)
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc_lane/config.mk WORK_HOME=$(CURDIR)/build/vsc_lane
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc/config.mk WORK_HOME=$(CURDIR)/build/vsc
+# the top's flow runs with address randomization off (flow/common/openroad_fixed.sh)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc/config.mk WORK_HOME=$(CURDIR)/build/vsc OPENROAD_EXE=$(CURDIR)/flow/common/openroad_fixed.sh
 LANE_RESULTS = build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
 LANE_FINAL = build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 TOP_RESULTS = build/vsc/results/ihp-sg13g2/vsc/base

@@ -64,11 +64,17 @@ proc leaf_groups {sinks limit} {
 
 set split 0
 set added 0
-set nets {}
+# by name, so that the cells and nets added below take the same ids in every
+# run, whatever order the tree builder left the nets in
+set names {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    lappend nets $net
+    lappend names [$net getName]
   }
+}
+set nets {}
+foreach name [lsort $names] {
+  lappend nets [$block findNet $name]
 }
 foreach net $nets {
   set driver NULL

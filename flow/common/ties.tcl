@@ -2,12 +2,12 @@
 # the flow's tie repair gives every tied pin a cell of its own. at the top that
 # was 5,415 tiehi cells, nearly all on the reset pins of flops without a reset,
 # and 39,300 um2 or 5% of its cell area. after global placement the tied pins
-# of each rail are grouped by location, up to the cells' fanout limit of 8 in
+# of each rail are grouped by location, up to TIE_SHARE_GROUP pins (8 unless set) in
 # a group, and each group keeps one tie cell at its centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {round($::env(TIE_SHARE_BIN) * $dbu)}]
-set group_size 8
+set group_size [expr {[info exists ::env(TIE_SHARE_GROUP)] ? $::env(TIE_SHARE_GROUP) : 8}]
 
 foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   set bins [dict create]
@@ -54,7 +54,7 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
         if {$tie ne $keeper} {
           $load disconnect
           $load connect $keeper_net
-          lappend removed $tie
+          lappend removed [$tie getName]
         }
       }
       $keeper setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
@@ -62,7 +62,10 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   }
 
   set destroyed 0
-  foreach tie [lsort -unique $removed] {
+  # by name: a handle's text is its address, whose order differs from run to
+  # run, and the order of deletion sets the ids of every later cell and net
+  foreach name [lsort -unique $removed] {
+    set tie [$block findInst $name]
     set output NULL
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {

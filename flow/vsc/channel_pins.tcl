@@ -96,4 +96,22 @@ foreach edge {west east} {
     }
   }
   puts "$edge channel: [llength $ports] pins ordered by destination"
+
+  # an output port's buffer drives the whole channel wire, and on the
+  # sign-off extraction a sg13g2_buf_2 reached 636.8 fF against its 600 fF
+  # limit. sg13g2_buf_4 (1,200 fF) takes every such wire, and no later repair
+  # sizes it down again.
+  set sized 0
+  foreach port $ports {
+    lassign $port key bterm buffer
+    if {$buffer eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    if {[[$buffer getMaster] getName] ne "sg13g2_buf_4"} {
+      $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+    $buffer setDoNotTouch 1
+    incr sized
+  }
+  puts "$edge channel: $sized output port buffers sized to sg13g2_buf_4"
 }

@@ -69,6 +69,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/vsc/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(REPO)/flow/vsc/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/vsc/global_place.tcl
 export TIE_SHARE_BIN = 40
+# the tied pins are reset and scan inputs of constant value, with no fanout
+# limit in the kit's Liberty or the constraints. groups of 16 keep about half
+# the tie cells of groups of 8, for the utilization target.
+export TIE_SHARE_GROUP = 16
 export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/common/supplies.tcl
 
 # clock tree and repair
