@@ -99,8 +99,8 @@ foreach edge {west east} {
 
   # an output port's buffer drives the whole channel wire, and on the
   # sign-off extraction a sg13g2_buf_2 reached 636.8 fF against its 600 fF
-  # limit. sg13g2_buf_4 (1,200 fF) takes every such wire, and no later repair
-  # sizes it down again.
+  # limit, so every such buffer starts as sg13g2_buf_4 (1,200 fF). it is not
+  # held with dont_touch, because the repair must still buffer its input net.
   set sized 0
   foreach port $ports {
     lassign $port key bterm buffer
@@ -110,7 +110,6 @@ foreach edge {west east} {
     if {[[$buffer getMaster] getName] ne "sg13g2_buf_4"} {
       $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
     }
-    $buffer setDoNotTouch 1
     incr sized
   }
   puts "$edge channel: $sized output port buffers sized to sg13g2_buf_4"
