@@ -45,6 +45,7 @@ top, run 10 route         GDS           -0.00        -0.00        not read   0  
 top, run 10 sign-off      sign-off      -0.739       -4.58        -0.095     n/a       drc pass   48.6% of spine        ``signoff_e2e.rst``
 bench, netlist as read    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``mutants_first.rst``
 bench, run time           RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``bench_speed.rst``
+lane, top-port mutants    RTL           n/a          n/a          n/a        n/a       n/a        n/a                   ``lane_mutants_top_ports.rst``
 lane, frozen outline      GDS           +0.26        0.0          not read   0         0 router   53.2% of core         ``top_outline.rst``
 lane, outline sign-off    sign-off      +0.485       0.0          +0.129     n/a       drc pass   53.2% of core         ``top_outline.rst``
 top, outline try A        global route  not read     not read     not read   27        not run    52.2% after the tree  ``top_outline.rst``
