@@ -68,10 +68,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/vsc/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(REPO)/flow/vsc/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/vsc/global_place.tcl
-export TIE_SHARE_BIN = 40
-# the tied pins are reset and scan inputs of constant value, with no fanout
-# limit in the kit's Liberty or the constraints. groups of 16 keep about half
-# the tie cells of groups of 8, for the utilization target.
+# the tied pins are reset inputs of constant value, with no fanout limit in
+# the kit's Liberty or the constraints. groups of 16 in 40 um bins kept 1,171
+# of 5,415 tie cells against 1,507 for groups of 8, since most bins held
+# fewer than 16 pins, so the bins are 60 um, for the utilization target.
+export TIE_SHARE_BIN = 60
 export TIE_SHARE_GROUP = 16
 export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/common/supplies.tcl
 
