@@ -81,7 +81,7 @@ from 409.15 to 1,371.04 um, 961.89 um high.
 Outline
 ~~~~~~~
 
-The width is set by the strips: two macros and the slot fill a core
+The width is set by the strips, since two macros and the slot fill a core
 1,380.96 um wide. The height comes from the measured cell area at a
 utilization of 53%, counted as standard-cell area (fill and decap excluded)
 over the core less the four macro footprints.
@@ -107,12 +107,12 @@ over the core less the four macro footprints.
    * - core height at 1,380.96 um wide
      - 1,791 um
 
-The derived height needs 474 rows. At RTL freeze the core was set to 469
-rows (1,772.82 um) from the routed area of the frozen RTL (specification,
-RTL freeze). The buffers from synthesis are removed at the
-floorplan, and their area stands in for part of the repair at placement.
-Placement then gave 48.4% (53,124 cells), which leaves 4.6 points for the
-clock tree and hold buffers.
+The derived height needs 474 rows. At RTL freeze the core was set to 469 rows
+(1,772.82 um) from the routed area of the frozen RTL (Specification, section
+RTL freeze). The buffers from synthesis are removed at the floorplan, and
+their area stands in for part of the repair at placement. Placement then gave
+48.4% (53,124 cells), which leaves 4.6 points for the clock tree and hold
+buffers.
 
 Pins
 ~~~~
@@ -170,8 +170,8 @@ Lanes
 The top reads the lane as an abstract view with one timing view a corner,
 which ``make lane-views`` writes from the lane database in a session of its
 own for each corner. ``flow/vsc/lanes.tcl`` finds the four lanes by their
-master and places lane q in column q / 2, north when q is even. The east pair is mirrored about the y
-axis, so every lane's pins face the spine.
+master and places lane q in column q / 2, north when q is even. The east
+pair is mirrored about the y axis, so every lane's pins face the spine.
 
 .. list-table::
    :header-rows: 1
@@ -208,12 +208,10 @@ Spine
 The spine is 472.80 um wide and spans the die height. Its middle 80.16 um is
 the band of the beam-sum bus, which holds no rows, no cells and no supply
 vias. The two logic strips of 196.32 um (409 sites) on either side hold the
-top's rows. The spine was 380.64 um wide in the first pass, whose global
-route overflowed (``runs/top_first_route.rst``), and 495.84 um in the builds
-up to run 10. Its width at RTL freeze comes from the cell area after the
-tree at the 50% target (specification, RTL freeze), rounded so that each
-strip is a whole number of sites. The channels hold no rows, so they carry
-only wires.
+top's rows. The width comes from the cell area after the tree of the frozen
+RTL at the 50% target (Specification, section RTL freeze), rounded so that
+each strip is a whole number of sites. The channels hold no rows, so they
+carry only wires.
 
 During global placement ``flow/vsc/regions.tcl`` fences every movable cell of
 ``u_regs``, ``u_input_fifo``, ``u_distributor`` and ``u_bist_sequencer`` into
@@ -223,7 +221,8 @@ south half. The ``cfg_`` bundle, which one register drives to all four
 lanes, and the bus take about half of the vertical tracks at every cut, and
 with every module straddling mid-height the global route overflowed there.
 After the repair at global route the south strips are 65.6% full and the
-north strips 35.6%, 50.4% over the whole spine (try F, ``runs/top_outline.rst``).
+north strips 35.6%, 50.4% over the whole spine (try F in the run record
+"Outline at RTL freeze").
 
 .. list-table::
    :header-rows: 1
@@ -252,18 +251,24 @@ mid-height, and the second (the flops that drive ``bsum_out_``) rows 882 to
 951 at the north end. Each stage then spans half the block, so the bus crosses
 in exactly two cycles.
 
-The estimate above gave two strips of 313 sites (300.48 um of logic), and the
-first pass was drawn so. Its clock tree, repair and 1,258 hold buffers took
-the top's cells to 734,429 um2, 34% more than the estimate, and 66.9% of the
-spine less the band. The strips were then widened to 207.84 um each (415.68 um of logic), and at
-RTL freeze set to 196.32 um each (392.64 um), which holds the area after the
-tree of the frozen RTL at 50%. The band holds the 257 nets of the bus on 167
-tracks a layer of Metal2 and Metal4 (334 in all), so the bus takes 77% of
-them. The global route keeps 95% of the Metal4 tracks and 75% of the Metal2
-tracks everywhere (``flow/vsc/fastroute.tcl``), so the band offers 284
-tracks to the bus. At 70% of Metal2, run 9's global route was one track over
-on 58 gcells in the spine's middle, where the channels enter it. The top's utilization is measured over the spine less the
-band.
+The strips are sized from the measured area after the tree rather than from
+the estimate above. The first pass was drawn from the estimate, with two
+strips of 313 sites (300.48 um of logic) in a 380.64 um spine, and its clock
+tree, repair and 1,258 hold buffers took the top's cells to 734,429 um2, 34%
+more than the estimate, and 66.9% of the spine less the band. Its global route
+overflowed (run record "First top route: the spine overflows"). The strips
+were then widened to 207.84 um each (415.68 um of logic), and the spine was
+495.84 um in the builds up to run 10. At RTL freeze the strips were set to
+196.32 um each (392.64 um), which holds the area after the tree of the frozen
+RTL at 50%.
+
+The band holds the 257 nets of the bus on 167 tracks a layer of Metal2 and
+Metal4 (334 in all), so the bus takes 77% of them. The global route keeps 95%
+of the Metal4 tracks and 75% of the Metal2 tracks everywhere
+(``flow/vsc/fastroute.tcl``), so the band offers 284 tracks to the bus. At 70%
+of Metal2, run 9's global route was one track over on 58 gcells in the spine's
+middle, where the channels enter it. The top's utilization is measured over
+the spine less the band.
 
 Channels
 ~~~~~~~~
@@ -296,7 +301,7 @@ the lower values hold for the whole of both layers.
      - 190
      - 54%
 
-The global route of the routed top (``runs/top_route.rst``, run 8) was mapped
+The global route of the routed top (run 8, run record "Top route") was mapped
 by ``make channel-congestion``, which counts the nets whose route guide runs
 through a gcell along each layer against that gcell's tracks after the
 adjustment (``runs/vsc_congestion.png``). Both channels stay under capacity
@@ -326,18 +331,18 @@ map has no gcell over in either.
 Pins
 ~~~~
 
-``flow/vsc/pins.tcl`` places the top's pins in groups, each spread evenly
-over its span, 1 um clear of the span's ends, on the slots that no supply
-via or supply wire on the pins' layers touches within 2 um of the edge. A
-channel group packed on consecutive tracks held more nets per gcell than the
-adjusted Metal3 and Metal5 capacity, so that global routing moved them
-between rows at the die edge. Horizontal edges use Metal2 and Metal4, the east and west edges Metal3
-and Metal5, and each position takes one pin on each layer. The scan pins of
-the west lanes (bits 5:0) are placed west of the bus band, so that their
-nets do not run along the die edge through the band's pins. The top's own
-chains (bits 17:12) are stitched after global placement, and
-``flow/vsc/scan_pins.tcl`` then places each of their pins on the side of the
-band where its end flop lies, with its port buffer beside it.
+``flow/vsc/pins.tcl`` places the top's pins in groups, each spread evenly over
+its span, 1 um clear of the span's ends, on the slots that no supply via or
+supply wire on the pins' layers touches within 2 um of the edge. The groups
+are spread because a channel group packed on consecutive tracks held more nets
+per gcell than the adjusted Metal3 and Metal5 capacity, so that global routing
+moved them between rows at the die edge. Horizontal edges use Metal2 and
+Metal4, the east and west edges Metal3 and Metal5, and each position takes one
+pin on each layer. The scan pins of the west lanes (bits 5:0) are placed west
+of the bus band, so that their nets do not run along the die edge through the
+band's pins. The top's own chains (bits 17:12) are stitched after global
+placement, and ``flow/vsc/scan_pins.tcl`` then places each of their pins on
+the side of the band where its end flop lies, with its port buffer beside it.
 
 After global placement, ``flow/vsc/channel_pins.tcl`` reassigns the channel
 pins to the same slots in the order of their destinations. Each port's
@@ -426,8 +431,8 @@ first stage of a synchronizer has its last other flop moved to its end.
 
 The lane's flops do not fit two chains of 2,000, so the lane has three
 chains. The lane figures are from ``make scan-shift-final`` of run 10 and the
-top figures from ``make floorplan-check`` on the placement of try K2
-(``runs/top_outline.rst``).
+top figures from ``make floorplan-check`` on the placement of try K2 (run
+record "Outline at RTL freeze").
 
 Clock trees
 -----------

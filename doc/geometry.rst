@@ -6,7 +6,7 @@ sequences bands, planes and rows, keeps the slot flags and computes once per
 plane the beam lines, the lane's segment and the band's rows. The row setup
 computes once per row a reciprocal square root and the forward differences of
 the range along the row. The voxel stepper issues one voxel a cycle by
-addition only. The arithmetic below is bit-exact: ``model/geometry.py``
+addition only. The arithmetic below is bit-exact. ``model/geometry.py``
 implements it with Python integers, and the RTL matches it voxel for voxel.
 
 Walk order
@@ -61,7 +61,7 @@ infinity. wrap(v, n) keeps the low n bits of v as a signed number.
 high(v, n) is the smaller of v and 2^(n-1) - 1, wrapped to n bits.
 length(v) is the number of bits of a non-negative v (0 for 0), and
 sq(v) = v * (v >> 6), a square whose second factor drops six fraction bits.
-Register names are those of ``doc/interface.rst``. X0 and Y0 are signed,
+Register names are those of the Interface document. X0 and Y0 are signed,
 every other register is unsigned, and NX, NY and NZ are the counts (SIZE
 fields plus one).
 
@@ -343,7 +343,7 @@ register sits behind ``vsc_clock_gate`` with test enable
 registered ``cfg_`` ports, ``start`` to ``ctl_start``, ``own_lo`` and
 ``own_hi`` to ``ctl_own_lo`` and ``ctl_own_hi``, and the ``fill_`` inputs to
 the ``ctl_fill_`` ports. The ``step_`` outputs are the stepper to bank mapping
-signals of ``doc/lane.rst``, and ``step_ready`` comes from the output queue.
+signals of the Lane document, and ``step_ready`` comes from the output queue.
 ``ctl_win_base`` is not used by these units.
 
 ``vsc_row_walker``:
@@ -401,7 +401,7 @@ Port                  Dir  Width Function
 
 ``vsc_stepper`` (parameter ``FRACTION_BITS`` = 30) takes ``own_hi``, the
 descriptor bundle, ``upstream_busy`` (the setup's ``busy``) and
-``step_ready``. It drives the ``step_`` signals of ``doc/lane.rst`` and
+``step_ready``. It drives the ``step_`` signals of the Lane document and
 ``walker_busy``, which is high while any of the three units holds work and
 goes into the lane's ``ctl_busy``. ``step_valid`` is ``step_ready`` gated
 with an active row, in the same cycle.
@@ -446,8 +446,8 @@ Unit               Cells  Flops Area (um2, typ)  Worst slack (slow)
 
 Area-oriented mapping turns every adder into a ripple carry chain of about
 0.18 ns a bit at the slow corner, so an add wider than about 32 bits takes
-more than 6.5 ns on its own. The multiplier stages now have at least 1.0 ns
-of slack. The limiting paths are the walker's result stage (shift and 45-bit
+more than 6.5 ns on its own. The multiplier stages have at least 1.0 ns of
+slack. The limiting paths are the walker's result stage (shift and 45-bit
 add) and the stepper's stop test with its 44-bit accumulators. The spare
 entry of the command queue adds 192 flops to the walker. The geometry takes
 about 20,250 cells, of which 3,131 are flops, against the 5,000 to 7,000

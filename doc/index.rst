@@ -11,25 +11,27 @@ level ``vsc`` with four copies of the hardened lane partition ``vsc_lane``.
 
    * - Document
      - Content
-   * - ``specification.rst``
+   * - Specification
      - the design, its geometry, window memory, pipeline, clocks, resets and
        modes, floorplan and power grid, with the main sizes and margins
-   * - ``interface.rst``
+   * - Interface
      - ports of ``vsc`` and ``vsc_lane``, input order, registers, resets and
        requests that meet
-   * - ``lane.rst``
+   * - Lane
      - lane units, stepper to bank mapping signals, window map and
        interpolation rule
-   * - ``geometry.rst``
+   * - Geometry
      - bit-exact geometry arithmetic and its error bounds
-   * - ``model.rst``
+   * - Reference model
      - the reference model and its figures
-   * - ``floorplan.rst``
+   * - Verification
+     - the project's own checks beside the sign-off command
+   * - Floorplan
      - outline, macro and pin placement, channels as built
-   * - ``power_grid.rst``
+   * - Power grid
      - supply taps, straps and trunks of both levels
-   * - ``integration.rst``
+   * - Integration notes
      - clocks, resets, port budgets, position, beam-sum bus, taps and views
        for chip integration
-   * - ``design_review.rst``
+   * - Design review
      - review findings, their fixes and the runs that cover them

@@ -28,7 +28,7 @@ Port                Dir   Width Clock        Function
 ``reg_we``          in    1     fabric       write when high, read when low
 ``reg_addr``        in    6     fabric       register word address
 ``reg_wdata``       in    32    fabric       write data
-``reg_ack``         out   1     fabric       one-cycle acknowledge; read data valid with it
+``reg_ack``         out   1     fabric       one-cycle acknowledge, with read data valid
 ``reg_rdata``       out   32    fabric       read data
 ``reg_irq``         out   1     fabric       interrupt, level
 ``vox_valid``       out   1     fabric       output write offered
@@ -80,11 +80,22 @@ Address Name       Access Fields                                                
 0x14    WINDOW     RW     [6:0] b(0), [13:7] b(1), [20:14] b(2), [27:21] b(3), signed -1, 11, 23, 35
 ======= ========== ====== =========================================================== =================
 
-STATUS bits: 0 BUSY (a conversion runs), 1 DONE (the last conversion has
-written every voxel; cleared by START), 2 BIST_BUSY, 3 BIST_DONE, 4 BIST_PASS,
-5 ALIGN_ERROR (``in_first`` arrived at a beat other than 0, or beat 0 came
-without it), 6 START_REFUSED, 7 BIST_REFUSED, 8 CORE_RESET (the core domain
-is in reset).
+STATUS has the fields below.
+
+=== ============= ==============================================================
+Bit Field         Meaning
+=== ============= ==============================================================
+0   BUSY          a conversion runs
+1   DONE          the last conversion has written every voxel, cleared by START
+2   BIST_BUSY
+3   BIST_DONE
+4   BIST_PASS
+5   ALIGN_ERROR   ``in_first`` arrived at a beat other than 0, or beat 0 came
+                  without it
+6   START_REFUSED
+7   BIST_REFUSED
+8   CORE_RESET    the core domain is in reset
+=== ============= ==============================================================
 
 Voxel (i, j, k) is written at byte address BASE + i + NX * (j + NY * k).
 
@@ -122,14 +133,14 @@ Port                   Dir   Width Function
 ``cfg_qe``             in    24    QE
 ``cfg_r0``             in    22    R0
 ``cfg_base``           in    32    BASE
-``ctl_start``          in    1     one-cycle pulse: a conversion starts, ``cfg_`` and the lane's own settings are stable until the next
+``ctl_start``          in    1     one-cycle pulse that starts a conversion, after which ``cfg_`` and the lane's own settings are stable until the next
 ``ctl_own_lo``         in    10    B(q), unsigned Q6.4
 ``ctl_own_hi``         in    10    B(q + 1), unsigned Q6.4
 ``ctl_win_base``       in    7     b(q), signed
-``ctl_fill_valid``     in    1     one-cycle pulse: a slice is complete in a slot
+``ctl_fill_valid``     in    1     one-cycle pulse when a slice is complete in a slot
 ``ctl_fill_slot``      in    2     the slot
 ``ctl_fill_slice``     in    5     the slice number
-``ctl_release_valid``  out   1     one-cycle pulse: slots released
+``ctl_release_valid``  out   1     one-cycle pulse when slots are released
 ``ctl_release_mask``   out   4     the released slots
 ``ctl_busy``           out   1     the lane has bands left to walk or voxels in flight
 ``lvox_valid``         out   1     a voxel of a row segment
@@ -137,7 +148,7 @@ Port                   Dir   Width Function
 ``lvox_keep``          out   1     the voxel lies in the field of view and is written
 ``lvox_last``          out   1     last voxel of a row segment
 ``lvox_addr``          out   32    byte address
-``lvox_credit``        in    1     one-cycle pulse: the merger has freed one entry (8 entries at reset)
+``lvox_credit``        in    1     one-cycle pulse when the merger has freed one entry (8 entries at reset)
 ``bist_en``            in    1     BIST enable of all four macros, both ports
 ``bist_a_men``         in    1     port A BIST memory enable
 ``bist_a_wen``         in    1     port A BIST write enable

@@ -25,8 +25,8 @@ Stepper to bank mapping
 -----------------------
 
 The stepper issues at most one voxel a cycle. Nothing after the stepper
-stalls: the stepper issues only when the output queue has reserved a place
-for the voxel (``step_ready``).
+stalls, because the stepper issues only when the output queue has reserved a
+place for the voxel (``step_ready``).
 
 ===================== ==== ===== =========================================================
 Signal                Dir  Width Function
@@ -148,7 +148,7 @@ interpolator and port B takes the window writes straight from the ``win_``
 input registers, so a word presented on the ``win_`` ports is written by the
 macro at the end of the next cycle. The port A output of each macro goes into
 a register with no logic in between, because the read path budget in the
-specification (Timing budgets) leaves room for wire only.
+Specification (section Timing budgets) leaves room for wire only.
 
 The ``bist_`` controls pass two register stages after the input registers
 before they reach the macros' BIST pins, all with the same delay, so the

@@ -6,8 +6,8 @@ conversion leaves in the output box, from the register values and the input
 volume. It follows each lane from its issue stream through the window, the
 interpolator and the merger, and it is the source of every expected value in
 ``tests/cases``. The lane geometry (row walker, row setup and voxel stepper)
-is modelled in ``model/geometry.py`` and described in :doc:`geometry`. This
-document covers everything after the stepper. The model is plain Python 3
+is modelled in ``model/geometry.py`` and described in the Geometry document.
+This document covers everything after the stepper. The model is plain Python 3
 with numpy and is deterministic.
 
 .. list-table::
@@ -39,9 +39,9 @@ band-end markers.
 Window
 ~~~~~~
 
-The lane's window is modelled as its four macros of 1,024 words of four
-bytes. Slice s is written into slot s mod 4 with the map of :doc:`lane`
-(Window map), beam by beam for the beams b(q) to b(q) + 13 that lie in
+The lane's window is modelled as its four macros of 1,024 words of four bytes.
+Slice s is written into slot s mod 4 with the map of the Lane document
+(section Window map), beam by beam for the beams b(q) to b(q) + 13 that lie in
 0 to 47. Beams outside 0 to 47 are never written, and byte 3 of word 63 is
 zero. Before band j the slices up to j + 1 are filled. A slice may only go
 into a slot that the lane has released, and the model takes the releases from
@@ -52,16 +52,17 @@ the same map, and the eight samples are taken from the modelled macros. The
 model stops with an error when a read falls outside the window, reads a slot
 whose tag is another slice, or reads a byte that was never written, so a
 setting outside the specification's allowed range is reported as soon as a
-kept voxel reads outside its window. Only kept voxels are read. A voxel that is not kept is never
-written, so its reads and value cannot be seen at the ports.
+kept voxel reads outside its window. Only kept voxels are read. A voxel that
+is not kept is never written, so its reads and value cannot be seen at the
+ports.
 
 Interpolation
 ~~~~~~~~~~~~~
 
-The voxel value follows :doc:`lane` (Interpolation) exactly. The weight width
-is the parameter ``weight_bits`` of ``convert()`` (8 by default, 6 to 10
-accepted), and the fractions are the top ``weight_bits`` fraction bits of a,
-e and rho.
+The voxel value follows the Lane document (section Interpolation) exactly. The
+weight width is the parameter ``weight_bits`` of ``convert()`` (8 by default,
+6 to 10 accepted), and the fractions are the top ``weight_bits`` fraction bits
+of a, e and rho.
 
 Merger and memory image
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,16 +95,16 @@ Each sample is the sum of three triangle waves, across beams and slices,
 across samples and beams, and across slices and samples, scaled to 8 to 248,
 plus a hashed noise of -32 to 31 from the sample's position, clipped to
 0..255. The flat volume holds 255 in every sample. ``volume.hex`` holds the
-beats in the input order of :doc:`interface`.
+beats in the input order of the Interface document.
 
 Test cases
 ----------
 
 ``python3 model/make_cases.py`` writes ``tests/cases`` in about ten seconds.
-The formats and the seven cases are described in ``tests/cases/README.rst``.
-Besides the checks of the data path, it checks every case against
-double-precision geometry. A voxel more than the error bound of
-:doc:`geometry` inside the field of view must be written, and one more than
+The formats and the seven cases are described in the Test cases document in
+``tests/cases``. Besides the checks of the data path, it checks every case
+against double-precision geometry. A voxel more than the error bound of the
+Geometry document inside the field of view must be written, and one more than
 the bound outside must not be. The ``flat255`` case places one voxel at the
 fractions fa = 3/256 and fe = fr = 55/256, where weights rounded one by one
 would sum to 258/256, by moving the box origin until the geometry gives those
@@ -130,23 +131,23 @@ Commands
    * - ``python3 model/make_cases.py``
      - regenerates ``tests/cases``
 
-The self-test checks that the eight weights sum to exactly 2^W and lie in
-0 to 2^W for every fraction triple at W = 6, 7 and 8. At W = 9 and 10 it
-takes 136 values a fraction, 128 evenly spaced ones plus 1, 2, 3, 55 and
-the values next to the middle and the top.
-At the same triples a flat 255 volume must read 255. Two voxels are checked
-against values computed by hand (fractions 64, 128, 192 give 50 and fractions
-3, 55, 55 give 21 from samples 10 to 80). The window checks compare random
-reads through the modelled macros with the volume itself at six window
-bases, and check the 896 words a bank, one address of the map, the zero
-byte and the four distinct banks of every voxel. With the weight rule
-replaced by rounding each corner weight on its own, 11 of the checks fail.
+The self-test checks that the eight weights sum to exactly 2^W and lie in 0 to
+2^W for every fraction triple at W = 6, 7 and 8. At W = 9 and 10 it takes 136
+values a fraction, 128 evenly spaced ones plus 1, 2, 3, 55 and the values next
+to the middle and the top. At the same triples a flat 255 volume must read
+255. Two voxels are checked against values computed by hand (fractions 64,
+128, 192 give 50 and fractions 3, 55, 55 give 21 from samples 10 to 80). The
+window checks compare random reads through the modelled macros with the volume
+itself at six window bases, and check the 896 words a bank, one address of the
+map, the zero byte and the four distinct banks of every voxel. With the weight
+rule replaced by rounding each corner weight on its own, 11 of the checks
+fail.
 
 Throughput
 ----------
 
 The estimate counts the issue cycles of each lane over a whole volume, with
-the cycle costs of :doc:`geometry` (Timing and throughput).
+the cycle costs of the Geometry document (section Timing and throughput).
 
 .. list-table::
    :header-rows: 1
@@ -172,15 +173,15 @@ latency at the start and end of a volume, the merger and the output port,
 and every stall from ``vox_ready``. Each plane is costed on its own, so
 overlap of the walker with the rows of the previous plane is not counted.
 For the sector box at the reset boundaries the plane-bound cycles lie within
-0.2% of the RTL bench's counts in :doc:`geometry` (944,601 against 944,049
-for lane 0 and 1,115,490 against 1,113,623 for lane 1).
+0.2% of the RTL bench's counts in the Geometry document (944,601 against
+944,049 for lane 0 and 1,115,490 against 1,113,623 for lane 1).
 
-The geometries are the reference geometries of :doc:`geometry`, 256 voxels
-on a side. The moved boundaries are chosen by ``throughput.balance()``, which
-minimizes the largest row-bound load within the allowed settings on a
-double-precision model of the rows. A lane that straddles x = 0 walks
-towards the centre and issues the voxels beyond the range limit, and the
-balance counts them, so B(2) stays at 23.5 in every result below.
+The geometries are the reference geometries of the Geometry document, 256
+voxels on a side. The moved boundaries are chosen by ``throughput.balance()``,
+which minimizes the largest row-bound load within the allowed settings on a
+double-precision model of the rows. A lane that straddles x = 0 walks towards
+the centre and issues the voxels beyond the range limit, and the balance
+counts them, so B(2) stays at 23.5 in every result below.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ Each lane owns one azimuth quarter, holds a sliding window of the volume in
 four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros and produces one trilinearly
 interpolated voxel per ``core_clk`` cycle.
 
-The ports and registers are specified in ``doc/interface.rst``.
+The ports and registers are specified in the Interface document.
 
 Geometry
 --------
@@ -25,7 +25,7 @@ index rho = (sqrt(x^2 + y^2 + z^2) - r0) / dr. Lengths are counted in range
 samples, so dr is 1. Voxel (i, j, k) is placed at x = x0 + i p, y = y0 + j p,
 z = z0 + k p. The origin, the pitch p, the box size, 1 / ta, 1 / te, ta / p,
 te / p, r0 and the output base address are registers. The bit-exact
-arithmetic is specified in ``doc/geometry.rst``.
+arithmetic is specified in the Geometry document.
 
 A voxel is inside the field of view when its fixed-point indices, as the
 hardware computes them, satisfy 0 <= a < 47, 0 <= e < 31 and 0 <= rho < 191.
@@ -49,7 +49,7 @@ geometry by at most 1/4 sample in range and 1/32 beam in azimuth and
 elevation. The bound applies to every voxel that lies at least the bound
 inside the field of view, because a voxel nearer its edge can fall on either
 side of it. The reference geometries and the model's check of the bound over
-the whole field of view are in ``doc/geometry.rst``.
+the whole field of view are in the Geometry document.
 
 Lane ownership
 ~~~~~~~~~~~~~~
@@ -74,8 +74,8 @@ Window memory
 
 A lane holds 4 elevation slices of 14 beams. Slice s lives in slot s mod 4,
 and the beams are spread over the four macros by azimuth and elevation parity,
-as the window map in ``doc/lane.rst`` specifies. A 32-bit word holds four range
-samples and overlaps the next word by one, so the four reads of one cycle
+as the window map in the Lane document specifies. A 32-bit word holds four
+range samples and overlaps the next word by one, so the four reads of one cycle
 deliver all eight neighbours of a voxel. A window uses 896 of the 1,024 words
 of a macro.
 
@@ -93,8 +93,8 @@ handling, so the following rule keeps reads and writes apart:
   have released that slot.
 
 The rule is asserted in every testbench run by an immediate assertion in
-``vsc_lane``: a window write into a slot that has been filled and not yet
-released fails the run.
+``vsc_lane``, which fails the run on a window write into a slot that has been
+filled and not yet released.
 
 ``A_DLY`` and ``B_DLY`` are tied high as the macro's datasheet requires. The
 memory enables of both ports are low for at least one cycle before and after
@@ -111,8 +111,8 @@ that volume's start has loaded the window settings, so no slice is written
 with the previous volume's windows. Memory BIST runs only while the converter
 is idle, and a START during BIST is refused. BIST exit clears every slot flag,
 and the input restarts at the next ``in_first``. The outcome of every pair of
-requests that meet is listed in ``doc/interface.rst``, section Requests that
-meet.
+requests that meet is listed in the Interface document, section Requests
+that meet.
 
 Units and pipeline
 ------------------
@@ -184,8 +184,8 @@ bank address is registered in the cycle before the read, and the read data is
 registered at the macro pins with no logic in between. Nothing after the
 stepper stalls. The stepper issues a voxel only when the output queue has
 reserved a place for it, so every voxel in flight has a place even when the
-merger stops returning credits. The cycle of every stage is given in
-``doc/lane.rst``, section Pipeline.
+merger stops returning credits. The cycle of every stage is given in the Lane
+document, section Pipeline.
 
 The interpolator forms the eight corner weights so that they sum to exactly
 2^W (a weight of one takes W + 1 bits) and adds all the weighted samples in
@@ -193,7 +193,7 @@ carry-save form with a single vector-merge adder at the end, as in sections
 III-B and III-C of "FIRGEN: A Computer-Aided Design System for High
 Performance FIR Filter Integrated Circuits" (Jain, Yang and Yoshino). A
 pipeline register sits in front of the merge adder, as in section III-C. The
-exact rule is in ``doc/lane.rst``, section Interpolation. The weight width W
+exact rule is in the Lane document, section Interpolation. The weight width W
 (``WEIGHT_BITS``) may be 6 to 10 and does not change throughput. It is set to
 6, the value that brings the lane nearest its planned size (see Lane outline
 below).
@@ -252,8 +252,8 @@ every plane holds at least three rows of the band (16 R >= 30 + 4 R) and the
 next slice is in the window. With fewer rows a plane the walker's 30 + 4 R
 cycles set the rate, and with segments shorter than 16 voxels the setup's 16
 cycles a row do. Both happen near the apex and where a box covers only part
-of a band, as section Timing and throughput of ``doc/geometry.rst`` gives
-it.
+of a band, as the Geometry document gives it in section Timing and
+throughput.
 
 While a slice refills with ``in_valid`` held high, ``in_ready`` is low about
 53% of the time, because the distributor places 3 samples per cycle against
@@ -265,12 +265,12 @@ Whole-volume rate
 The range limit and the box edges cut the outer quarters short, so the rate
 over a whole volume depends on the box and on the ownership boundaries. The
 model estimates it for the reference geometries, at the reset boundaries and
-at boundaries balanced within the allowed settings, and ``doc/model.rst``
-lists the results in section Throughput. Moving the boundaries recovers most
-of the loss for the box that bounds the fan. A cube inside the field of view
-cannot be balanced within 14-beam windows, because its near face spans too
-few beams for the outer lanes. This is a known limit of ownership by azimuth
-quarter.
+at boundaries balanced within the allowed settings, and the Reference model
+document lists the results in section Throughput. Moving the boundaries
+recovers most of the loss for the box that bounds the fan. A cube inside the
+field of view cannot be balanced within 14-beam windows, because its near face
+spans too few beams for the outer lanes. This is a known limit of ownership by
+azimuth quarter.
 
 Clocks, resets and modes
 ------------------------
@@ -304,15 +304,15 @@ edges and only then resets both halves of every crossing together, so neither
 half runs against a half in reset. The BIST sequencer's result is the core
 half of such a crossing, since the register file samples it after the finish
 pulse, so it resets with the crossings and keeps its value through a core
-reset alone. A voxel write already offered on ``vox_``
-is kept in a fabric-domain register until it is accepted, so ``vox_valid`` is
-never withdrawn and ``in_ready`` never glitches. No port accepts a transfer
+reset alone. A voxel write already offered on ``vox_`` is kept in a
+fabric-domain register until it is accepted, so ``vox_valid`` is never
+withdrawn and ``in_ready`` never glitches. No port accepts a transfer
 while the logic behind it is in reset.
 
 After any reset the distributor drops beats until the next ``in_first``. The
 passthrough stages have no reset, so the beam-sum bus keeps its two-cycle
 latency through any reset of the block. The outcome of each reset at every
-port is listed in ``doc/interface.rst``, section Resets.
+port is listed in the Interface document, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +334,11 @@ port is listed in ``doc/interface.rst``, section Resets.
 Every flop is scanned. A chain keeps to one clock domain, holds at most 2,000
 flops and never ends on the first stage of a synchronizer. Each lane has three
 chains on ``scan_in[2:0]`` and ``scan_out[2:0]``, because the lane holds about
-4,500 flops (placement of the lane, see ``runs/``) and two chains would exceed
-2,000 flops each. The top connects the twelve lane chains to ``scan_in[11:0]``
-and ``scan_out[11:0]`` and stitches its own flops into six chains on bits
-17:12. In test mode the reset synchronizers pass the reset
-pin straight through, so scan controls every reset.
+4,500 flops (placement of the lane, in the run records) and two chains would
+exceed 2,000 flops each. The top connects the twelve lane chains to
+``scan_in[11:0]`` and ``scan_out[11:0]`` and stitches its own flops into six
+chains on bits 17:12. In test mode the reset synchronizers pass the reset pin
+straight through, so scan controls every reset.
 
 Scan ports carry data only in ``shift``. In ``func`` and ``mbist``,
 ``scan_en`` is held at 0, so every flop captures its D input and the scan
@@ -435,17 +435,17 @@ estimated as below.
      - 1,265 um
 
 Synthesis gives more than twice that cell area, so the outline is derived
-again from the measured cells in ``doc/floorplan.rst`` and fixed there at RTL
+again from the measured cells in the Floorplan document and fixed there at RTL
 freeze. The same holds for the top's logic strips.
 
 The planned sizes are corrected from the flow's synthesis (``make
 synth-count``, units under 2,000 nand2 equivalents flattened). At
 ``WEIGHT_BITS`` = 8 the lane counted 35,813 logic cells, 4,526 flops and 2,221
 buffers, and the top 15,859 logic cells, 5,906 flops and 971 buffers. Most of
-the lane is geometry: the row walker and row setup take about 18,000 cells
+the lane is geometry. The row walker and row setup take about 18,000 cells
 with their three pipelined multipliers and about 2,500 flops. The weight width
 is therefore set to 6, its smallest accepted value, which removes about 1,700
-cells from the interpolator (trial synthesis in ``doc/lane.rst``). The planned
+cells from the interpolator (trial synthesis in the Lane document). The planned
 size becomes about 34,000 logic cells a lane and 16,000 for the top, within the
 specification's synthesis ceilings of 48,000 and 42,000 logic cells.
 
@@ -457,11 +457,12 @@ a reason from a report, a review finding or a failing test, and the outline
 below joins the specification's targets.
 
 The outline comes from the measured standard-cell area (fill and decap
-excluded) of the frozen RTL. The lane's figure is its routed second build
-(``runs/lane_second_route.rst``: 34,616 logic cells and 4,916 flops at
-synthesis, repaired with the sign-off margins). The top's is the top after
-its clock tree and repair in the 495.84 um spine (``runs/top_first_route.rst``),
-which has not been routed, so its routed area will be somewhat larger.
+excluded) of the frozen RTL. The lane's figure is from its routed second
+build, with 34,616 logic cells and 4,916 flops at synthesis, repaired with the
+sign-off margins (run record "Second lane build: frozen RTL with sign-off
+margins"). The top's is the top after its clock tree and repair in the
+495.84 um spine (run record "First top route: the spine overflows"). That top
+has not been routed, so its routed area will be somewhat larger.
 
 .. list-table::
    :header-rows: 1
@@ -492,28 +493,27 @@ rows of 3.78 um (1,772.82 um) high. The top keeps the 40 um channel and the
 whole number of sites. The die is then 3,253.92 um wide (two lanes and the
 spine) and 3,600.66 um high (two lanes and the channel), 11.72 mm2.
 
-Two changes were made after the freeze. The check of the top's clock-domain
-crossings against the RTL showed that the BIST result was reset by the core
-reset alone, while the register file samples it up to three ``fabric_clk``
-cycles after the finish pulse. A core reset in that gap would have recorded a
-failing test as a pass. The result now resets with the crossings' core half
-(``rtl/vsc_bist_sequencer.sv``). The lane's sign-off then missed setup by
-0.791 ns on the walker's operand select, where a two-input OR of step flags
-drove the 44 operand bits through three levels of fanout buffers. The step
-flags that share an operand source are now merged a cycle ahead into one
-register for each source (``rtl/vsc_row_walker.sv``), which leaves the
-walker's schedule unchanged.
+Two changes were made to the RTL after the freeze. The BIST result resets
+with the crossings' core half (``rtl/vsc_bist_sequencer.sv``), because the
+register file samples it up to three ``fabric_clk`` cycles after the finish
+pulse, and a core reset in that gap would record a failing test as a pass.
+The check of the top's clock-domain crossings against the RTL found this. In
+the row walker, the step flags that share an operand source are merged a
+cycle ahead into one register for each source (``rtl/vsc_row_walker.sv``),
+which leaves the walker's schedule unchanged. Before, a two-input OR of step
+flags drove the 44 operand bits through three levels of fanout buffers, and
+the lane's sign-off missed setup there by 0.791 ns.
 
 The builds use the outline at the targets. The lane at 1,390.56 x 1,780.38 um
-routes at 53.2% and meets setup and hold at sign-off (``runs/top_outline.rst``).
-The top's global route at 472.80 um is recorded in the same place. Two
-changes made it fit: tie cells are shared between up to eight pins, which
-brought its area back into the band, and the input side of the spine
+routes at 53.2% and meets setup and hold at sign-off, and the top's global
+route at 472.80 um is recorded with it (run record "Outline at RTL freeze").
+Two measures make the top fit. Tie cells are shared between up to eight pins,
+which brings its area back into the band. The input side of the spine
 (``u_regs``, ``u_input_fifo``, ``u_distributor`` and ``u_bist_sequencer``) is
 fenced north of the channels during global placement, which leaves the south
-half to the merger. With shared ties alone the global route needed 60
-overflow iterations to reach no overflow, and the reroute of its antenna
-repair did not end. With the fence it needed two (review findings T1 to T6).
+half to the merger. With shared ties alone the global route needed 60 overflow
+iterations to reach no overflow, and the reroute of its antenna repair did not
+end. With the fence it needed two (review findings T1 to T6).
 
 Spine width
 ~~~~~~~~~~~
@@ -547,7 +547,7 @@ layer, 334 in all), so the bus takes 77% of its tracks.
 Beside the band the lanes' 579 nets need at least 232 um of logic strip if
 they are to take no more than 60% of the tracks, which leaves the rest to the
 top's own logic and pin access. The logic strips are sized from the top's
-measured cells at 50% utilization in ``doc/floorplan.rst``, and they must stay
+measured cells at 50% utilization in the Floorplan document, and they must stay
 wider than this bound. The top's utilization is measured over the spine less
 the band.
 
@@ -559,8 +559,9 @@ pitch of 0.42 um, 190 in all. The west channel carries the 141 nets of the
 input stream and the register port (74% of its tracks), and the east channel
 the 103 nets of the voxel output (54%). The platform's default layer
 adjustment would leave about 130 tracks for the west channel, so Metal3 and
-Metal5 get lower adjustments (0.15 and 0.05) that leave 170. They carry no supply metal on Metal3 or
-Metal5, and their pins are ordered as their destinations in the spine.
+Metal5 get lower adjustments (0.15 and 0.05) that leave 170. The channels
+carry no supply metal on Metal3 or Metal5, and their pins are ordered as their
+destinations in the spine.
 
 Power grid
 ----------
@@ -580,7 +581,7 @@ without shorts. The trunks stay whole, because they carry the current from the
 taps to the middle. Each strap is cut where it meets a trunk of the other rail
 and bridged on TopMetal1 under that trunk, and the lanes keep a corridor free
 of their own TopMetal1 for the column trunks and their bridges. The drawn grid
-and its widths are derived in ``doc/power_grid.rst``.
+and its widths are derived in the Power grid document.
 
 .. list-table::
    :header-rows: 1
@@ -628,9 +629,9 @@ Timing budgets
 Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at
 the slow and fast corners. Setup uncertainty is 3% of the period and hold
 uncertainty 50 ps. The kit has no fast SRAM view at -40 C, so its -55 C view
-stands in at the fast corner. The budgets of the ports are listed in
-``doc/integration.rst``, and the split of each lane port's period between the
-lane and the top in ``doc/floorplan.rst``.
+stands in at the fast corner. The budgets of the ports are listed in the
+Integration notes, and the split of each lane port's period between the lane
+and the top in the Floorplan document.
 
 The SRAM read is the tightest path in the lane. The macro's clock to output at
 the slow corner lies between 7.41 ns and 7.71 ns over its Liberty table, and
@@ -690,7 +691,7 @@ run asserts the slot rule.
    * - Run
      - Content
    * - ``workload``
-     - sustained run with ``in_valid`` held high. Prints
+     - sustained run with ``in_valid`` held high, which prints
        ``FIGURE mvoxel_per_s`` over a steady window in which all four lanes
        have voxels, the rate of every band, the accepted input rate and the
        bounds of the peak-workload window. The goal is at least 400.

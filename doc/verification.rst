@@ -1,6 +1,8 @@
 Verification
 ============
 
+The project's own checks cover what the ``signoff`` command does not measure.
+
 Four-state reset simulation
 ---------------------------
 
