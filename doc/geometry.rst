@@ -321,18 +321,6 @@ register alone a plane of three rows of 16 voxels takes 52 cycles instead of
 one row or none at a plane, the setup and the walker set the rate at 16
 cycles a row and 30 cycles a plane.
 
-The unit bench measured these cycle counts for the sector box at the reset
-boundaries, with the output never stalled and every slice present:
-
-=========== ===== =========== =========== ================
-Geometry    Lane  Voxels      Cycles      Voxels per cycle
-=========== ===== =========== =========== ================
-sector      0     863,211     948,860     0.910
-sector      1     1,066,896   1,119,296   0.953
-sector      2     1,066,884   1,119,285   0.953
-sector      3     863,137     948,800     0.910
-=========== ===== =========== =========== ================
-
 Ports
 -----
 
@@ -456,30 +444,8 @@ planned for it.
 Verification
 ------------
 
-A unit bench, kept in the build area, drives the three units with the
-registers of a geometry, fills slices as bands release them, holds back
-``step_ready`` at random and prints every voxel and band-end marker, which a
-script compares with ``lane_stream``. Inputs change on the falling clock
-edge, because a simulator that evaluates gated clocks after the non-blocking
-updates of the same edge sees a race with inputs driven on the rising edge.
-
-=========== ================================== ===== ======== ============ =======
-Geometry    Registers                          Lanes Stall    Voxels       Result
-=========== ================================== ===== ======== ============ =======
-sector      reference, reset boundaries        4     0%       3,860,128    match
-cube        reference, reset boundaries        4     10%      16,777,216   match
-apex        reference, reset boundaries        4     20%      76,196       match
-coarse      reference, reset boundaries        4     30%      21,306       match
-faces       box past every face, R0 = 12.5,    4     25%      1,928,864    match
-            boundaries 0, 9.375, 23.5, 37.5,
-            47
-apex_r0     near the apex, R0 = 3, p = 0.25,   4     50%      42,954       match
-            boundaries 0, 12.5, 22.5, 35, 47,
-            slices 700 cycles apart
-overflow    p = 8, z0 = 1, x0 = -124,          4     10%      3,148        match
-            y0 = -60, 32 x 16 x 24, the first
-            plane's DA leaves its format
-=========== ================================== ===== ======== ============ =======
+The geometry units are checked against ``lane_stream`` through the
+top-level testbench, on the cases in ``tests/cases`` (Verification document).
 
 The membership of every kept voxel (azimuth inside the lane's own range,
 elevation inside the band, each voxel in one lane only) was also checked on
@@ -497,4 +463,5 @@ R0 and BASE as register integers (NX to NZ as counts), and ``own_lo`` and
 and ``k``. A band-end record has ``band`` and ``mask``. The window base does
 not change the stream. ``measure_errors(regs)`` returns the worst errors and
 the coverage counts of the bound check, and ``reference_geometries()``
-returns the registers of the table above.
+returns the registers of the four reference geometries (``sector``,
+``cube``, ``apex`` and ``coarse``).

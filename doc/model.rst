@@ -60,7 +60,7 @@ Interpolation
 ~~~~~~~~~~~~~
 
 The voxel value follows the Lane document (section Interpolation) exactly. The
-weight width is the parameter ``weight_bits`` of ``convert()`` (8 by default,
+weight width is the parameter ``weight_bits`` of ``convert()`` (6 by default,
 6 to 10 accepted), and the fractions are the top ``weight_bits`` fraction bits
 of a, e and rho.
 
@@ -101,7 +101,7 @@ Test cases
 ----------
 
 ``python3 model/make_cases.py`` writes ``tests/cases`` in about ten seconds.
-The formats and the seven cases are described in the Test cases document in
+The formats and the eight cases are described in the Test cases document in
 ``tests/cases``. Besides the checks of the data path, it checks every case
 against double-precision geometry. A voxel more than the error bound of the
 Geometry document inside the field of view must be written, and one more than
@@ -172,9 +172,6 @@ wait for the first two slices and any later wait for the input, the pipeline
 latency at the start and end of a volume, the merger and the output port,
 and every stall from ``vox_ready``. Each plane is costed on its own, so
 overlap of the walker with the rows of the previous plane is not counted.
-For the sector box at the reset boundaries the plane-bound cycles lie within
-0.2% of the RTL bench's counts in the Geometry document (944,601 against
-944,049 for lane 0 and 1,115,490 against 1,113,623 for lane 1).
 
 The geometries are the reference geometries of the Geometry document, 256
 voxels on a side. The moved boundaries are chosen by ``throughput.balance()``,

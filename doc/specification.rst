@@ -507,8 +507,8 @@ the lane's sign-off missed setup there by 0.791 ns.
 The builds use the outline at the targets. The lane at 1,390.56 x 1,780.38 um
 routes at 53.2% and meets setup and hold at sign-off, and the top's global
 route at 472.80 um is recorded with it (run record "Outline at RTL freeze").
-Two measures make the top fit. Tie cells are shared between up to eight pins,
-which brings its area back into the band. The input side of the spine
+Two measures make the top fit. Tie cells are shared between up to 16 pins in
+60 um bins, which brings its area back into the band. The input side of the spine
 (``u_regs``, ``u_input_fifo``, ``u_distributor`` and ``u_bist_sequencer``) is
 fenced north of the channels during global placement, which leaves the south
 half to the merger. With shared ties alone the global route needed 60 overflow

@@ -144,7 +144,7 @@ is missing. Each was seen to fail on the bad inputs in ``tests/cases/ownchecks``
        SRAM footprints. Top: standard cells over the spine less the bus band.
        Also the plain channels between the lanes of a column
        (``scripts/utilization.tcl``)
-     - lane from 45% to 54%, top from 42% to 51%, channels at most 40 um
+     - lane from 52% to 54%, top from 49% to 51%, channels at most 40 um
    * - ``make ir-sum``
      - The static drop that sign-off's ir check reports for each rail of
        both levels, summed and scaled to 1.25 times peak
@@ -157,9 +157,8 @@ is missing. Each was seen to fail on the bad inputs in ``tests/cases/ownchecks``
        (width from the layout) or cut (``scripts/em_check.py``)
      - every segment and via at most 70% of its limit
 
-The utilization band is the target with one point above it, so a denser
-layout fails, and eight points below it, so an outline left far too large
-also fails.
+The utilization band is the target with one point either side of it, so
+both a denser layout and an outline left too large fail.
 
 Static drop and current scale linearly with the load current, so the scripts
 multiply the sign-off figures by 1.25. The two levels are analysed apart. The
