@@ -241,7 +241,7 @@ north strips 35.6%, 50.4% over the whole spine (try F in the run record
    * - area for cells at 50%
      - 1.092 mm2
    * - logic width over the 3,600.66 um spine height
-     - 299 um
+     - 303 um
 
 The two flop stages of the beam-sum bus are fixed by ``flow/vsc/keepouts.tcl``
 before placement, each in the 60 um of the logic strips next to the band on
