@@ -19,7 +19,8 @@ global route.
 Row U1 was found after the final build, by the stricter copy of the kit's
 antenna deck that counts a driver's diffusion only where a lower layer joins
 it, run on run 12's top GDS. It is open. Row U2 was found by run 13, the
-second ``make signoff`` of the same flow inputs. It is open.
+second ``make signoff`` of the same flow inputs. Its cause is fixed in the
+flow, and it stays open until two clean builds agree.
 
 Runs named ``+test=NAME`` are runs of the top-level testbench, and ``make``
 targets are the project's own flow runs and scripts.
@@ -358,6 +359,16 @@ targets are the project's own flow runs and scripts.
        against 600 fF), the record's count of excepted endpoints (5,080
        against 5,066) and the utilization band (51.22%).
      - high
-     - Not fixed. A fix makes the taps' order and names independent of the
-       database's order, and then needs two clean builds that agree.
+     - The cause lies before the clock tree. After global placement
+       ``flow/common/ties.tcl`` deleted the surplus tie cells in the sorted
+       order of their Tcl handles, whose text is the object's address
+       (``_4821dfc90a560000_p_odb__dbInst``), so the order of deletion, the
+       database's free ids and the ids of every later cell and net followed
+       the run's address-space layout. That fits the placed databases of
+       runs 12 and 13, which differ as files but not in any placement or
+       connection. Commit 848ec86 deletes the ties in name order, walks the
+       clock nets of the leaf and tap steps by name, and runs the top's
+       flow with address randomization off
+       (``flow/common/openroad_fixed.sh``).
      - ``make signoff`` runs 12 and 13 (``runs/release_1_0.rst``); open
+       until two clean builds of one commit agree, which has not been run

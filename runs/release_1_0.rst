@@ -1,7 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit that carries this record. Its figures come from
+Release 1.0 is commit a313501, the first commit that carried this record.
+The commits after it change the top's flow (848ec86 to edf6f80, see review
+finding U2) and documents, and no complete ``make signoff`` of them is
+recorded here. Release 1.0's figures come from
 run 13, ``make signoff CORES=10`` on a clean clone of commit de3070b, with
 the build folder empty at the start (15:10 to 18:36, 206 minutes). The flow,
 constraints and sign-off inputs of de3070b equal those of run 12's commit

@@ -39,8 +39,21 @@ compared equal) and part at the clock tree stage, where the leaf-tap step
 (`flow/common/clock_leaves.tcl`) meets the tree's nets in a different order
 and names and places its taps in that order. Run 12's top, with the same
 inputs, passed every group but the record, and the record was then renewed
-from it; run 13's top lands on the other side of three bounds. This is open
-(review finding U2).
+from it; run 13's top lands on the other side of three bounds (review
+finding U2).
+
+The cause of U2 was found after run 13. After global placement the top's
+tie step (`flow/common/ties.tcl`) deleted the surplus tie cells in the
+sorted order of their Tcl handles, whose text is the object's address, so
+the deletion order, and with it the ids of every cell and net created
+later, followed the address-space layout of the run. Commit 848ec86 deletes
+them in name order, walks the clock nets by name and runs the top's flow
+with address randomization off. The commits from 848ec86 to edf6f80 also
+size the channels' output port buffers to `sg13g2_buf_4` and share each
+tie cell among up to 16 pins in 60 um bins, for the capacitance and
+utilization misses of run 13. No complete `make signoff` of these commits
+is recorded yet, so every figure below is still run 13's, and U2 stays open
+until two clean builds agree.
 
 **At the release bars.** The top's release run
 (`--release`) gave SIGNOFF PASS, with its level check reading the lane's
@@ -85,9 +98,12 @@ Open items, each with its best figure:
 - The top's sign-off in one `make signoff`: run 13 fails capacitance (one
   port buffer, 636.8 fF against 600 fF) and the record (5,080 excepted
   endpoints against 5,066); run 12 failed the record alone. The cause is
-  that the top's flow does not repeat between clean builds (U2).
+  that the top's flow does not repeat between clean builds (U2). The fixes
+  of commits 848ec86 to edf6f80 have not been through a complete run.
 - The top's utilization: 51.22% in run 13, over its band of 49% to 51%;
-  51.00% in run 12.
+  51.00% in run 12. Commit edf6f80 keeps 993 of 5,415 tie cells at the
+  top's global placement against 1,507 before (about 3,700 um2 less), a
+  figure read from the placement log of a build of edf6f80.
 - The lane's mutant score at the release bars, as above.
 - Review finding T5 (tie cells of lane pins placed far from their pins), as
   `doc/design_review.rst` gives it.
