@@ -97,14 +97,16 @@ foreach edge {west east} {
   }
   puts "$edge channel: [llength $ports] pins ordered by destination"
 
-  # an output port's buffer drives the whole channel wire, and on the
-  # sign-off extraction a sg13g2_buf_2 reached 636.8 fF against its 600 fF
-  # limit, so every such buffer starts as sg13g2_buf_4 (1,200 fF). it is not
-  # held with dont_touch, because the repair must still buffer its input net.
+  # a channel port's buffer drives a long wire in either direction: an
+  # output's crosses the channel (a sg13g2_buf_2 reached 636.8 fF against
+  # 600 fF at sign-off), and an input's runs from the channel's mouth to the
+  # input side fenced north (a sg13g2_buf_1 reached 311.1 fF against 300 fF).
+  # every such buffer starts as sg13g2_buf_4 (1,200 fF). it is not held with
+  # dont_touch, because the repair must still buffer the net on its far side.
   set sized 0
   foreach port $ports {
     lassign $port key bterm buffer
-    if {$buffer eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    if {$buffer eq "NULL"} {
       continue
     }
     if {[[$buffer getMaster] getName] ne "sg13g2_buf_4"} {
@@ -112,5 +114,5 @@ foreach edge {west east} {
     }
     incr sized
   }
-  puts "$edge channel: $sized output port buffers sized to sg13g2_buf_4"
+  puts "$edge channel: $sized port buffers sized to sg13g2_buf_4"
 }
