@@ -62,6 +62,8 @@ lane, run 12 sign-off     sign-off      +0.478       0.0          +0.129     n/a
 top, run 12 sign-off      sign-off      +0.264       0.0          +0.038     n/a       drc pass   51.00% of spine       ``release_1_0.rst``
 lane, run 13 sign-off     sign-off      +0.478       0.0          +0.129     n/a       drc pass   53.46% of core        ``release_1_0.rst``
 top, run 13 sign-off      sign-off      +0.394       0.0          +0.033     n/a       drc pass   51.22% of spine       ``release_1_0.rst``
+lane, run 14 sign-off     sign-off      +0.478       0.0          +0.129     n/a       drc pass   not read              ``run14.rst``
+top, run 14 sign-off      sign-off      +0.266       0.0          +0.023     n/a       drc pass   50.68% of spine       ``run14.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit
@@ -84,7 +86,7 @@ its 90 failing setup endpoints, and its hold the fast corner's. The top's first
 sign-off gives the sum over its 128 failing setup endpoints in func, and its
 worst hold of any mode, which is in shift at the slow corner.
 Run 9's sign-off row gives the sum over its 23 failing setup endpoints and
-its worst hold of any mode, in shift at the fast corner. Runs 10 to 13
+its worst hold of any mode, in shift at the fast corner. Runs 10 to 14
 are ``make signoff`` from a clean checkout; run 10's sign-off row gives the
 sum over its 11 failing setup endpoints and its worst hold, at the fast
 corner. The rows of runs 12 and 13 are their ECO databases; run 13's top fails

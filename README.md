@@ -17,43 +17,36 @@ channels between the lanes at mid-height and the TopMetal2 straps over the
 lanes, which are drawn from their abstract. `runs/vsc_lane_route.png` shows
 the routed lane of run 12 after its ECO, which run 13 repeats.
 
-**Status. The design is not signed off.** Run 13 is `make signoff CORES=10`
-on a clean clone of commit de3070b, whose flow, constraints and sign-off
-inputs equal those of run 12's commit d24da03; the commits after de3070b
-change documents only (`runs/release_1_0.rst`). In it:
+**Status. The design is not signed off.** Run 14 is `make signoff CORES=10`
+on a clean clone of commit edf6f80 (`runs/run14.rst`). In it:
 
-- the lane's sign-off gives SIGNOFF PASS (31 groups pass), with databases
-  equal to run 12's;
-- the top's sign-off gives SIGNOFF FAIL on two items: capacitance, where the
-  port buffer of `vox_data[33]` (`output6179`, in the spine) drives 636.8 fF
-  across the east channel to its pin on the east edge (at most 600 fF), and
-  the record, where 5,080 endpoints under timing exceptions stand against
-  5,066 recorded from run 12;
-- the own checks pass but utilization, where the top reaches 51.22% against
-  its band of 49% to 51%;
-- `make signoff` exits 2.
+- the lane's sign-off gives SIGNOFF PASS (31 groups pass), with the same
+  figures as runs 12 and 13;
+- the top's sign-off fails electrical on one pin, the `sg13g2_buf_1` input
+  buffer of `in_data[52]` (`input5746`), which drives 311.1 fF (at most
+  300 fF) from the west channel's mouth to the input FIFO fenced north, and
+  its 5,068 excepted endpoints differ from the 5,066 recorded, so its record
+  check cannot pass either; slack, clocks, crossings, lvs, gatesim, ir and
+  mutants pass;
+- the top's utilization is 50.68%, inside its band of 49% to 51% (run 13:
+  51.22%), by `scripts/utilization.tcl` on the signed-off database;
+- the top's drc, levels and record groups and the own checks after the
+  sign-off had not ended when this README was written, and no figure of
+  them from run 14 is given here.
 
-The top's flow does not repeat between clean builds at a fixed thread count.
-Runs 12 and 13 agree through global placement (placements and connections
-compared equal) and part at the clock tree stage, where the leaf-tap step
-(`flow/common/clock_leaves.tcl`) meets the tree's nets in a different order
-and names and places its taps in that order. Run 12's top, with the same
-inputs, passed every group but the record, and the record was then renewed
-from it; run 13's top lands on the other side of three bounds (review
-finding U2).
+Commit 6072a15, after run 14, starts the channels' input port buffers as
+`sg13g2_buf_4`, as edf6f80 does for the outputs. It has not been through a
+run. Run 13 (`make signoff` of de3070b) failed the top on an output buffer's
+capacitance (636.8 fF against 600 fF), the record and the utilization band.
 
-The cause of U2 was found after run 13. After global placement the top's
-tie step (`flow/common/ties.tcl`) deleted the surplus tie cells in the
-sorted order of their Tcl handles, whose text is the object's address, so
-the deletion order, and with it the ids of every cell and net created
-later, followed the address-space layout of the run. Commit 848ec86 deletes
-them in name order, walks the clock nets by name and runs the top's flow
-with address randomization off. The commits from 848ec86 to edf6f80 also
-size the channels' output port buffers to `sg13g2_buf_4` and share each
-tie cell among up to 16 pins in 60 um bins, for the capacitance and
-utilization misses of run 13. No complete `make signoff` of these commits
-is recorded yet, so every figure below is still run 13's, and U2 stays open
-until two clean builds agree.
+The top's flow did not repeat between runs 12 and 13 (review finding U2).
+After global placement the tie step (`flow/common/ties.tcl`) deleted the
+surplus tie cells in the sorted order of their Tcl handles, whose text is
+the object's address, so the deletion order, and with it the ids of every
+cell and net created later, followed the address-space layout of the run.
+Commit 848ec86 deletes them in name order, walks the clock nets by name and
+runs the top's flow with address randomization off. Two clean builds of one
+commit have not been compared since, so U2 stays open.
 
 **At the release bars.** The top's release run
 (`--release`) gave SIGNOFF PASS, with its level check reading the lane's
@@ -65,7 +58,8 @@ below the release bars. The four survivors, and the two mutants that only the
 extra bench catches, are in `runs/lane_mutants.rst` with the reason for each.
 
 The RTL is frozen at commit a840199 (see the specification, RTL freeze).
-Every figure below names the run behind it (run 13 is at commit de3070b),
+Every figure below names the run behind it (run 13 is at commit de3070b and
+run 14 at edf6f80),
 and the records are in `runs/`.
 
 ## Targets and results
@@ -75,19 +69,19 @@ and the records are in `runs/`.
 | Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 13's sign-off |
 | No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 13's sign-off |
 | Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 13's sign-off |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.394 ns in func and mbist | sign-off, run 13 |
-| Hold, every corner | closed | lane +0.129 ns (fast); top +0.033 ns (fast, shift) | sign-off, run 13 |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.266 ns (run 14), +0.394 ns in func and mbist (run 13) | sign-off, runs 13 and 14 |
+| Hold, every corner | closed | lane +0.129 ns (fast); top +0.023 ns (run 14), +0.033 ns (fast, shift, run 13) | sign-off, runs 13 and 14 |
 | Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.394 ns (func and mbist, slow), hold +0.033 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps | `make flat-timing`, run 13 |
 | Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 13 |
-| Slew and capacitance | within the Liberty limits | lane within; top one pin over, `output6179/X` (port `vox_data[33]`) at 636.8 fF against 600 fF at the slow corner in every mode | sign-off, run 13 |
+| Slew and capacitance | within the Liberty limits | lane within; top one pin over in each run, `input5746/X` (port `in_data[52]`) at 311.1 fF against 300 fF in run 14 and `output6179/X` (port `vox_data[33]`) at 636.8 fF against 600 fF in run 13, at the slow corner in every mode | sign-off, runs 13 and 14 |
 | Die area | the outline fixed at RTL freeze | lane 2,475,725 um2, top 11,716,260 um2, both at their goals | sign-off, run 13 |
 | Utilization, lane | 53%, within one point | 53.46% of the core less the SRAMs | `make utilization`, run 13 |
-| Utilization, top logic region | 50%, within one point | 51.22% of the 472.80 um spine less the band, over the band (fails); 51.00% in run 12 | `make utilization`, run 13 |
+| Utilization, top logic region | 50%, within one point | 50.68% of the 472.80 um spine less the band (run 14, `scripts/utilization.tcl` on the signed-off database); 51.22% in run 13, over the band | run 14 by hand, `make utilization` in run 13 |
 | Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; no gcell over its adjusted tracks (worst Metal5 0.991) | `make utilization`, `make channel-congestion`, run 13 |
 | Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own, all shift without mismatch | `make scan-shift-final`, run 13 |
 | Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.831% and VSS 0.846%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 0.620% and 0.638% | `make ir-sum`, run 13 |
 | Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 34.0% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 at a north tap), on the combined top and lane network | `make em-check`, run 13 |
-| Clock slew | at most 150 ps | lane 93.3 ps; top 67.8 ps | sign-off, run 13 |
+| Clock slew | at most 150 ps | lane 93.3 ps; top 66.5 ps (run 14), 67.8 ps (run 13) | sign-off, runs 13 and 14 |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 13 |
 | Top cells | about 14,000 planned, corrected to about 16,000 | 16,081 logic cells, 6,742 registers | sign-off, run 13 |
 | Coverage | 90% of lines and branches | lane 97.9% and 94.3%, top 98.5% and 95.4% | sign-off, run 13 |
@@ -95,16 +89,18 @@ and the records are in `runs/`.
 
 Open items, each with its best figure:
 
-- The top's sign-off in one `make signoff`: run 13 fails capacitance (one
-  port buffer, 636.8 fF against 600 fF) and the record (5,080 excepted
-  endpoints against 5,066); run 12 failed the record alone. The cause is
-  that the top's flow does not repeat between clean builds (U2). The fixes
-  of commits 848ec86 to edf6f80 have not been through a complete run.
-- The top's utilization: 51.22% in run 13, over its band of 49% to 51%;
-  51.00% in run 12. Commit edf6f80 keeps 993 of 5,415 tie cells at the
-  top's global placement against 1,507 before (about 3,700 um2 less), a
-  figure read from the placement log of a build of edf6f80.
-- The lane's mutant score at the release bars, as above.
+- The top's sign-off in one `make signoff`: run 14 fails capacitance on one
+  input port buffer (311.1 fF against 300 fF) and its excepted endpoints
+  (5,068) differ from the record (5,066); run 13 failed an output port
+  buffer (636.8 fF against 600 fF), the record and the utilization band.
+  Commit 6072a15 sizes every channel port buffer and has not been run.
+- Review finding U2, the top's flow not repeating between clean builds: the
+  cause is fixed in 848ec86, and two clean builds of one commit have not
+  been compared since. The count of excepted endpoints has been 5,066,
+  5,080 and 5,068 in runs 12, 13 and 14.
+- The lane's mutant score at the release bars, as above. No survivor of the
+  lane's own bench can be shown from the top's ports
+  (`runs/lane_mutants_top_ports.rst`).
 - Review finding T5 (tie cells of lane pins placed far from their pins), as
   `doc/design_review.rst` gives it.
 - Review finding U1: the stricter copy of the kit's antenna deck, which
