@@ -7,7 +7,12 @@ export DESIGN_NICKNAME = vsc_lane
 export PLATFORM = ihp-sg13g2
 
 # sources and constraints
-export VERILOG_FILES ?= $(sort $(wildcard $(REPO)/rtl/*.sv))
+# the lane's own modules only, so that a change to a top-level module leaves
+# the lane's build standing
+LANE_MODULES = vsc_bank_map vsc_clock_gate vsc_csa vsc_interpolator vsc_lane \
+  vsc_output_queue vsc_row_setup vsc_row_walker vsc_seed_table \
+  vsc_setup_multiplier vsc_sram_2p vsc_stepper vsc_window
+export VERILOG_FILES ?= $(foreach m,$(LANE_MODULES),$(REPO)/rtl/$(m).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(REPO)/constraints/vsc_lane_func.sdc
 export VSC_SDC = $(SDC_FILE)
