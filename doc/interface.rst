@@ -35,7 +35,7 @@ Port                Dir   Width Clock        Function
 ``vox_ready``       in    1     fabric       output write accepted when both are high
 ``vox_addr``        out   29    fabric       address of an 8-byte word
 ``vox_data``        out   64    fabric       voxel bytes, byte n at byte address 8 * ``vox_addr`` + n, zero where the strobe is low
-``vox_strb``        out   8     fabric       byte enables
+``vox_strb``        out   8     fabric       byte enables, at least one set in every write
 ``bsum_in_valid``   in    1     fabric       beam-sum bus valid from the south
 ``bsum_in_data``    in    256   fabric       beam-sum bus data from the south
 ``bsum_out_valid``  out   1     fabric       beam-sum bus valid to the north, two cycles later
@@ -60,7 +60,8 @@ bits including sign where signed, n fraction bits).
 ======= ========== ====== =========================================================== =================
 Address Name       Access Fields                                                      Reset
 ======= ========== ====== =========================================================== =================
-0x00    CTRL       W      bit 0 START, bit 1 BIST_RUN, bit 2 ERROR_CLEAR (write 1)    0
+0x00    CTRL       W      bit 0 START, bit 1 BIST_RUN, bit 2 ERROR_CLEAR (write 1     0
+                          clears STATUS bits 5 to 7, not IRQ_STATUS)
 0x01    STATUS     R      see below                                                   0
 0x02    IRQ_ENABLE RW     bit 0 done, bit 1 BIST done, bit 2 error                    0
 0x03    IRQ_STATUS R/W1C  bit 0 done, bit 1 BIST done, bit 2 error                    0
@@ -80,16 +81,22 @@ Address Name       Access Fields                                                
 0x14    WINDOW     RW     [6:0] b(0), [13:7] b(1), [20:14] b(2), [27:21] b(3), signed -1, 11, 23, 35
 ======= ========== ====== =========================================================== =================
 
+Bits outside the listed fields, CTRL and unlisted addresses read 0, and writes
+to them or to read-only registers change nothing.
+
 STATUS has the fields below.
 
 === ============= ==============================================================
 Bit Field         Meaning
 === ============= ==============================================================
-0   BUSY          a conversion runs
-1   DONE          the last conversion has written every voxel, cleared by START
-2   BIST_BUSY
-3   BIST_DONE
-4   BIST_PASS
+0   BUSY          a conversion runs, from the acknowledge of its START
+1   DONE          the last conversion has written every voxel, cleared by an
+                  accepted START
+2   BIST_BUSY     a memory test runs
+3   BIST_DONE     the last memory test has ended, cleared by an accepted
+                  BIST_RUN
+4   BIST_PASS     the last memory test found no miscompare, cleared by an
+                  accepted BIST_RUN
 5   ALIGN_ERROR   ``in_first`` arrived at a beat other than 0, or beat 0 came
                   without it
 6   START_REFUSED
@@ -226,10 +233,12 @@ change only on a rising edge of ``fabric_clk``.
    * - ``reg_``
      - Requests are answered as usual and every register keeps its value.
        BUSY and BIST_BUSY clear without DONE or BIST_DONE being set, and
-       CORE_RESET reads 1. ``reg_irq`` is unchanged.
+       CORE_RESET reads 1. BUSY and BIST_BUSY read 0 from the cycle after
+       CORE_RESET first reads 1. ``reg_irq`` is unchanged.
      - Every register, ``reg_ack``, ``reg_rdata`` and ``reg_irq`` return to
-       their reset values. A request held across the release is answered after
-       it.
+       their reset values. A request held across the release, or presented
+       in the cycle after it, is acknowledged at the latest on the fifth
+       rising edge of ``fabric_clk`` after the release.
    * - ``bsum_``
      - Unaffected. Every beat leaves two cycles after it entered.
      - Unaffected.
@@ -303,6 +312,9 @@ read returns the register contents at the edge that raises ``reg_ack``.
    * - BIST_RUN while a first beat waits
      - The test runs. The beat stays at the head of the input FIFO and is
        taken after the next START.
+   * - Beats offered while a memory test runs
+     - They wait in the input FIFO. After the test, those before the next
+       ``in_first`` are dropped without an error.
    * - A reset of either domain during a START copy, a conversion or a memory
        test
      - The reset wins. BUSY and BIST_BUSY clear, and DONE, BIST_DONE and

@@ -176,7 +176,9 @@ itself. The window also holds the functional enables of both ports low at the
 macros from the cycle after ``bist_en`` rises at the ports until the fourth
 cycle after it falls, which covers the cycle on each side of the change at the
 macros. A window write or a voxel read in that time is dropped, which can only
-happen if a conversion or a refill runs across a change of ``bist_en``.
+happen if a conversion or a refill runs across a change of ``bist_en``. A
+window write presented in cycle c is dropped when ``bist_en`` is high in any of
+cycles c - 3 to c.
 
 Interpolator
 ------------
@@ -232,8 +234,9 @@ it samples it, so every voxel in flight has a place even if credits stop.
 
 The lane sends one voxel a cycle as long as each ``lvox_credit`` pulse comes
 at most 5 cycles after the ``lvox_valid`` cycle that it answers. The 8 credits
-then cover the loop, which takes 3 more cycles inside the lane. A later credit
-limits the rate to fewer than 8 voxels in 8 cycles, whatever the queue depth.
+then cover the loop, which takes 3 more cycles inside the lane. A credit that
+comes d > 5 cycles after its ``lvox_valid`` limits the lane to 8 voxels in
+d + 3 cycles, whatever the queue depth.
 
 ``ctl_busy`` is registered and is high from the second cycle after
 ``ctl_start`` while the row walker, the row setup or the stepper hold work,
