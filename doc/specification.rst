@@ -301,7 +301,13 @@ reset alone never leaves them on values that the registers no longer show.
 A core reset is also synchronized into the fabric domain, at its assertion and
 at its release. The fabric side closes the stream ports on ``fabric_clk``
 edges and only then resets both halves of every crossing together, so neither
-half runs against a half in reset. The BIST sequencer's result is the core
+half runs against a half in reset. The converter logic outside the crossings
+(distributor, merger, lanes, BIST sequencer and configuration copy) drives the
+crossings' core halves while they still run, so a core reset alone reaches it
+through a two-stage synchronizer and one more register. It enters reset just
+after the third ``core_clk`` edge after ``core_rst_n`` falls, and its outputs
+into the crossings change only on ``core_clk`` edges. A fabric reset takes it
+into reset together with the crossings' core halves. The BIST sequencer's result is the core
 half of such a crossing, since the register file samples it after the finish
 pulse, so it resets with the crossings and keeps its value through a core
 reset alone. A voxel write already offered on ``vox_`` is kept in a

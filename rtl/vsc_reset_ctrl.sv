@@ -23,6 +23,8 @@ module vsc_reset_ctrl (
   logic          both_pins_n;
   logic          core_free;
   logic          core_running;
+  logic          core_running_sync;
+  logic          converter_running;
   logic [3:0]    lane_running;
   logic          fabric_down_core;
   logic          core_free_fabric;
@@ -75,19 +77,40 @@ module vsc_reset_ctrl (
     end
   end
 
-  assign core_shared_rst_n = test_mode ? core_rst_n : core_running;
+  // the converter and the lanes drive the core halves of the crossings, which keep running
+  // until the fabric side has closed the ports. so that those inputs change only on core_clk
+  // edges, the converter leaves its running state through a synchronizer of core_running and
+  // enters reset just after the third core_clk edge after a core reset falls, never between
+  // edges. the converter's reset, and each lane pin's, is a copy of the synchronizer's output:
+  // every lane pin gets its own copy rather than a branch of the converter's reset tree,
+  // because the lane's recovery check leaves only about 4 ns of the cycle for the wire. the
+  // copies are kept, or synthesis merges them into one flop.
+  vsc_sync u_running_sync (
+    .clk      (core_clk),
+    .rst_n    (core_link_rst_n),
+    .async_in (core_running),
+    .sync_out (core_running_sync)
+  );
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      converter_running <= 1'b0;
+    end else begin
+      converter_running <= core_running_sync;
+    end
+  end
+
+  assign core_shared_rst_n = test_mode ? core_rst_n : converter_running;
 
   // lane resets
-  // every lane pin gets its own copy of core_running rather than a branch of the converter's
-  // reset tree, because the lane's recovery check leaves only about 4 ns of the cycle for the
-  // wire. the copies and core_running are kept, or synthesis merges them back into one flop.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
     (* keep *)
-    always_ff @(posedge core_clk or negedge core_any_rst_n) begin
-      if (!core_any_rst_n) begin
+    always_ff @(posedge core_clk or negedge core_link_rst_n) begin
+      if (!core_link_rst_n) begin
         lane_running[lane] <= 1'b0;
       end else begin
-        lane_running[lane] <= core_free & ~fabric_down_core;
+        lane_running[lane] <= core_running_sync;
       end
     end
 

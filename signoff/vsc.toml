@@ -53,6 +53,13 @@ reason = "levels of the reset handshake between the domains, each held until the
 # test_mode hands the reset pins straight to the flops, so these entries hold
 # only in the modes that keep it at 0
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_running"]
+to = ["u_reset_ctrl.u_running_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "core_running is cleared asynchronously by either reset pin. The converter and the lanes reset from registered copies of its synchronized value, so that their outputs into the crossings' core halves, which keep running until the fabric side resets them, change only on core_clk edges (Specification, Clocks, resets and modes)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func", "mbist"]
