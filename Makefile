@@ -149,10 +149,13 @@ synth-count:
 	  vsc build/vsc/reports/ihp-sg13g2/vsc/base/synth_stat.txt
 
 # own checks
-.PHONY: four-state scan-shift cases bounds ci ci-top ci-lane ci-lane-flow ci-early
+.PHONY: four-state crossing-check scan-shift cases bounds ci ci-top ci-lane ci-lane-flow ci-early
 
 four-state:
 	scripts/four_state.sh
+
+crossing-check:
+	scripts/crossing_check.sh
 
 scan-shift:
 	python3 scripts/scan_shift.py $(LANE_RESULTS)/3_place.odb vsc_lane
@@ -168,7 +171,7 @@ bounds:
 CI = build/ci
 
 ci:
-	$(MAKE) -j3 ci-top ci-lane ci-lane-flow
+	$(MAKE) -j4 ci-top ci-lane ci-lane-flow crossing-check
 	$(MAKE) ci-early floorplan-check-lane four-state
 
 ci-top:
@@ -251,4 +254,4 @@ signoff:
 	$(MAKE) top-eco-parasitics
 	$(MAKE) top-eco2
 	$(MAKE) top-signoff
-	$(MAKE) -k verdicts handoff four-state scan-shift-final flat-timing utilization channel-congestion ir-sum em-check
+	$(MAKE) -k verdicts handoff four-state crossing-check scan-shift-final flat-timing utilization channel-congestion ir-sum em-check

@@ -66,6 +66,56 @@ simulation, so an unknown that reaches only a condition can be hidden here.
 The gate-level runs of the sign-off command, which start the netlists
 from random states, explore that case.
 
+Crossing inputs at a core reset
+-------------------------------
+
+The core halves of the clock crossings keep running after ``core_rst_n``
+falls, until the fabric side has closed the ports and reset both halves
+(Specification, Clocks, resets and modes). Their inputs must therefore change
+only on ``core_clk`` edges while those halves are out of reset. A change
+between edges can store a torn word or pointer, which a zero-delay simulation
+cannot show, so the check watches for the change itself. The monitor
+``tb/crossing_monitor.sv`` is bound into the testbench and watches these
+inputs while ``core_link_rst_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Crossing half
+     - Inputs watched
+   * - output FIFO write half
+     - ``write_valid``, ``write_claim``, ``write_addr``, ``write_strb``,
+       ``write_data``
+   * - input FIFO read half
+     - ``head_pop``
+   * - sources of the done, BIST done and alignment pulse synchronizers
+     - ``src_pulse``
+   * - BIST result register
+     - ``fail_seen``, and ``state`` and ``wait_count``, whose decode enables
+       it
+
+A change that does not fall in the time step of a rising edge of
+``core_clk`` fails the run, unless ``core_link_rst_n`` has fallen by 1 ps
+later. The testbench runs ``+test=resets`` with ``+reset_on_write``, which
+drops the first core reset 3.3 ns after a ``core_clk`` edge at which the
+merger writes a word into the output FIFO, and ``+test=bist``, which resets
+the core during a memory test. The monitor reaches inside the design, which
+the sign-off command's bench must not do, so it stays out of that bench.
+
+The check runs from the repository root::
+
+   scripts/crossing_check.sh [RTL directory]
+
+It builds the testbench and the monitor with Verilator, with the kit's SRAM
+model and the clock gate model ``tb/sg13g2_slgcp_1.v``, in
+``build/ownchecks/crossing``. Each run passes when its last line is
+``BENCH PASS`` and the monitor has counted at least one change. The check
+then prints ``CROSSING-CHECK PASS`` and exits with 0, and otherwise prints
+each failing run and ``CROSSING-CHECK FAIL`` and exits with 1. A build error
+fails it too. The check fails on the RTL from before the converter's reset
+was taken through a synchronizer (``runs/reset_crossing.rst``).
+
 Scan shift simulation
 ---------------------
 

@@ -111,6 +111,8 @@ module vsc_tb;
   // run control
   string test_name;
   int error_count;
+  // set by crossing_monitor.sv, which only make crossing-check binds in
+  bit word_in_flight;
   int seed;
   longint first_release;
   real core_period_ns;
@@ -1538,7 +1540,14 @@ module vsc_tb;
     start_conversion();
     queue_volume();
     wait_writes(150);
-    #(3.3);
+    if ($test$plusargs("reset_on_write")) begin
+      do begin
+        @(posedge core_clk);
+        #(3.3);
+      end while (!word_in_flight);
+    end else begin
+      #(3.3);
+    end
     core_rst_n = 1'b0;
     abort_volume();
     fabric_step(4);
