@@ -499,7 +499,7 @@ rows of 3.78 um (1,772.82 um) high. The top keeps the 40 um channel and the
 whole number of sites. The die is then 3,253.92 um wide (two lanes and the
 spine) and 3,600.66 um high (two lanes and the channel), 11.72 mm2.
 
-Two changes were made to the RTL after the freeze. The BIST result resets
+Three changes were made to the RTL after the freeze. The BIST result resets
 with the crossings' core half (``rtl/vsc_bist_sequencer.sv``), because the
 register file samples it up to three ``fabric_clk`` cycles after the finish
 pulse, and a core reset in that gap would record a failing test as a pass.
@@ -508,7 +508,12 @@ the row walker, the step flags that share an operand source are merged a
 cycle ahead into one register for each source (``rtl/vsc_row_walker.sv``),
 which leaves the walker's schedule unchanged. Before, a two-input OR of step
 flags drove the 44 operand bits through three levels of fanout buffers, and
-the lane's sign-off missed setup there by 0.791 ns.
+the lane's sign-off missed setup there by 0.791 ns. The converter's reset and
+the lane reset pins assert on a ``core_clk`` edge, through a synchronizer of
+``core_running`` (``rtl/vsc_reset_ctrl.sv``, commit d76a79e). Cleared between
+edges at a core reset alone, they could make the output FIFO store a torn
+word while its write half still ran (section Clocks, resets and modes). The
+lane's RTL is unchanged by it.
 
 The builds use the outline at the targets. The lane at 1,390.56 x 1,780.38 um
 routes at 53.2% and meets setup and hold at sign-off, and the top's global

@@ -49,16 +49,19 @@ from = ["u_reset_ctrl.core_free", "u_reset_ctrl.core_running", "u_reset_ctrl.fab
 to = ["u_reset_ctrl.u_core_state_sync.stage1", "u_reset_ctrl.u_fabric_down_sync.stage1"]
 reason = "levels of the reset handshake between the domains, each held until the other side has answered (Interface, Resets)"
 
+# reset crossing inside core_clk, listed here because the crossings check
+# takes no entry for it (an entry of scheme synchroniser or other fails with
+# "matches no crossing that an earlier entry has not taken"). scheme
+# synchroniser, modes func and mbist: u_reset_ctrl.core_running, cleared
+# asynchronously by either reset pin, into u_reset_ctrl.u_running_sync.stage1.
+# the converter and the lanes reset from registered copies of its output, so
+# that their outputs into the crossings' core halves, which keep running until
+# the fabric side resets them, change only on core_clk edges (Specification,
+# Clocks, resets and modes). make crossing-check tests it.
+
 # resets
 # test_mode hands the reset pins straight to the flops, so these entries hold
 # only in the modes that keep it at 0
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_ctrl.core_running"]
-to = ["u_reset_ctrl.u_running_sync.stage1"]
-modes = ["func", "mbist"]
-reason = "core_running is cleared asynchronously by either reset pin. The converter and the lanes reset from registered copies of its synchronized value, so that their outputs into the crossings' core halves, which keep running until the fabric side resets them, change only on core_clk edges (Specification, Clocks, resets and modes)"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
