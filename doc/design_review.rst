@@ -20,7 +20,10 @@ Row U1 was found after the final build, by the stricter copy of the kit's
 antenna deck that counts a driver's diffusion only where a lower layer joins
 it, run on run 12's top GDS. It is open. Row U2 was found by run 13, the
 second ``make signoff`` of the same flow inputs. Its cause is fixed in the
-flow, and it stays open until two clean builds agree.
+flow, and it stays open until two clean builds agree. Row U3 was found after
+run 14 by working a core reset alone through the RTL cycle by cycle. Its fix
+changes the reset scheme, so the change was reviewed against the
+requirements and the documents, and rows U4 and U5 come from that review.
 
 Runs named ``+test=NAME`` are runs of the top-level testbench, and ``make``
 targets are the project's own flow runs and scripts.
@@ -372,3 +375,33 @@ targets are the project's own flow runs and scripts.
        (``flow/common/openroad_fixed.sh``).
      - ``make signoff`` runs 12 and 13 (``runs/release_1_0.rst``); open
        until two clean builds of one commit agree, which has not been run
+   * - U3
+     - At a core reset alone the converter's flops (``held_select`` and the
+       merger's words, the distributor's pop, the pulse sources, the BIST
+       sequencer) are cleared between ``core_clk`` edges while the core
+       halves of the crossings still run on ``core_link_rst_n``. The output
+       FIFO can store a torn word, or count one that was never written, and
+       ``vox_`` can offer it, with address bits cleared.
+     - high
+     - The converter and lane resets are registered copies of
+       ``core_running`` through the synchronizer ``u_running_sync``, so the
+       converter enters reset on a ``core_clk`` edge (commit d76a79e).
+     - ``make crossing-check`` (``runs/reset_crossing.rst``)
+   * - U4
+     - With U3's fix the converter runs up to four ``core_clk`` edges after
+       ``core_rst_n`` falls. A misplaced beat accepted just before the fall
+       then still sets ALIGN_ERROR and raises ``reg_irq``, where the
+       converter was reset before it sampled the beat.
+     - low
+     - Kept, since the beat was misplaced before the reset, and stated in
+       the Interface document (section Resets). Gating the alignment event
+       with the open ports, as DONE and BIST_DONE are, would drop it.
+     - simulated in the review, not in the testbench; open
+   * - U5
+     - A START or BIST_RUN accepted in the first cycle after the ports open
+       reaches the converter one ``core_clk`` edge after it leaves reset,
+       where the margin was four edges before U3's fix.
+     - low
+     - No change. In 600 simulated releases of each kind in the review the
+       request was never lost.
+     - simulated in the review; no testbench run yet, open

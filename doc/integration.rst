@@ -154,8 +154,9 @@ directly and are controlled by the tester.
        discarded
      - ``vox_valid`` falls with the reset, and an offered write is lost
    * - ``reg_``
-     - answered as usual, every register keeps its value, BUSY and
-       BIST_BUSY clear without DONE or BIST_DONE
+     - answered as usual, every register keeps its value (ALIGN_ERROR
+       aside, as the Interface document gives), BUSY and BIST_BUSY clear
+       without DONE or BIST_DONE
      - every register, ``reg_ack``, ``reg_rdata`` and ``reg_irq`` return to
        their reset values
    * - conversion or BIST

@@ -231,7 +231,10 @@ change only on a rising edge of ``fabric_clk``.
      - ``vox_valid`` falls with ``fabric_rst_n`` and an offered write is
        lost.
    * - ``reg_``
-     - Requests are answered as usual and every register keeps its value.
+     - Requests are answered as usual and every register keeps its value,
+       except that a misplaced beat that the distributor takes up to the
+       fourth ``core_clk`` edge after ``core_rst_n`` falls still sets
+       ALIGN_ERROR and its interrupt.
        BUSY and BIST_BUSY clear without DONE or BIST_DONE being set, and
        CORE_RESET reads 1. BUSY and BIST_BUSY read 0 from the cycle after
        CORE_RESET first reads 1. ``reg_irq`` is unchanged.

@@ -305,8 +305,9 @@ half runs against a half in reset. The converter logic outside the crossings
 (distributor, merger, lanes, BIST sequencer and configuration copy) drives the
 crossings' core halves while they still run, so a core reset alone reaches it
 through a two-stage synchronizer and one more register. It enters reset just
-after the third ``core_clk`` edge after ``core_rst_n`` falls, and its outputs
-into the crossings change only on ``core_clk`` edges. A fabric reset takes it
+after the third ``core_clk`` edge after ``core_rst_n`` falls, or the fourth if
+the synchronizer resolves late, and its outputs into the crossings change only
+on ``core_clk`` edges. A fabric reset takes it
 into reset together with the crossings' core halves. The BIST sequencer's result is the core
 half of such a crossing, since the register file samples it after the finish
 pulse, so it resets with the crossings and keeps its value through a core

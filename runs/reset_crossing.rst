@@ -22,7 +22,7 @@ Commit d76a79e takes ``core_running`` through a two-stage synchronizer
 (``u_reset_ctrl.u_running_sync``) and resets the converter and each lane
 from registered copies of its output, reset by ``core_link_rst_n``. The
 converter enters reset just after the third ``core_clk`` edge after
-``core_rst_n`` falls. ``core_running`` itself still closes the ports, so
+``core_rst_n`` falls, or the fourth if the synchronizer resolves late. ``core_running`` itself still closes the ports, so
 ``in_ready`` falls on the same ``fabric_clk`` edge as before.
 
 Check
