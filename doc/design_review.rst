@@ -404,4 +404,7 @@ targets are the project's own flow runs and scripts.
      - low
      - No change. In 600 simulated releases of each kind in the review the
        request was never lost.
-     - simulated in the review; no testbench run yet, open
+     - ``+test=resets``: START after a core reset, and BIST_RUN after a core
+       and after a fabric reset, acknowledged in the first cycle in which
+       CORE_RESET reads 0, are taken. START after a fabric reset cannot be
+       placed there, since the registers must be written first.

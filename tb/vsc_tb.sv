@@ -1627,6 +1627,162 @@ module vsc_tb;
     queue_volume();
     wait_done();
     check_volume();
+
+    test_first_requests();
+  endtask
+
+  // requests in the first cycle in which they can be accepted after a reset
+  localparam int ReleasePulseCycles = 6;
+  localparam real ReleaseOffsetNs = 2.3;
+
+  longint reg_ack_edge;
+  longint in_ready_rise_edge;
+  bit in_ready_before;
+
+  initial begin
+    reg_ack_edge = -1;
+    in_ready_rise_edge = -1;
+    in_ready_before = 1'b0;
+  end
+
+  // edge numbers as in fabric_cycle: an output that changes on edge n is seen here with fabric_cycle n
+  always @(negedge fabric_clk) begin
+    if (reg_ack)
+      reg_ack_edge = fabric_cycle;
+    if (in_ready && !in_ready_before)
+      in_ready_rise_edge = fabric_cycle;
+    in_ready_before = in_ready;
+  end
+
+  task automatic wait_edge(input longint edge_number);
+    if (fabric_cycle > edge_number)
+      fail($sformatf("edge %0d already passed at edge %0d", edge_number, fabric_cycle));
+    while (fabric_cycle < edge_number)
+      fabric_step();
+  endtask
+
+  // every pulse starts at the same phase of both clocks, so the design answers each in the same cycles
+  task automatic pulse_reset(input bit core, input bit fabric, output longint released);
+    int phase_cycles;
+    phase_cycles = $rtoi(real'(clock_phase_slots()) * core_period_ns / fabric_period_ns + 0.5);
+    if (phase_cycles == 0) begin
+      fail("the two clocks have no common period, so a reset pulse cannot be repeated");
+      phase_cycles = 1;
+    end
+    while (fabric_cycle % phase_cycles != 0)
+      fabric_step();
+    apply_resets(core, fabric, ReleasePulseCycles, ReleaseOffsetNs);
+    released = fabric_cycle;
+    fabric_step(0);
+  endtask
+
+  // A read returns STATUS as it stands on the edge that raises reg_ack, and START and BIST_RUN are
+  // refused while CORE_RESET reads 1. One STATUS read follows each of a series of identical pulses,
+  // each acknowledged one edge later than the last, and the first edge on which CORE_RESET reads 0
+  // right after an edge on which it read 1 is the first edge on which a CTRL write can be accepted.
+  task automatic find_open_edge(input bit core, input bit fabric, input string what, output int open_offset,
+                                output int ready_offset);
+    logic [31:0] status;
+    longint released;
+    int closed_offset;
+    int ack_offset;
+    closed_offset = -1;
+    open_offset = -1;
+    ready_offset = -1;
+    for (int offset = 2; offset <= CoreResetClearCycles + 1 && open_offset < 0; offset++) begin
+      pulse_reset(core, fabric, released);
+      wait_edge(released + offset - 2);
+      reg_read(AddrStatus, status);
+      ack_offset = int'(reg_ack_edge - released);
+      if (status[StatusCoreReset])
+        closed_offset = ack_offset;
+      else if (ack_offset == closed_offset + 1)
+        open_offset = ack_offset;
+      else
+        fail($sformatf("%s: CORE_RESET reads 0 on edge %0d after the release, but no read ended on edge %0d",
+                       what, ack_offset, ack_offset - 1));
+      expect_ports_open(released, what);
+      if (in_ready_rise_edge <= released)
+        fail($sformatf("%s: in_ready did not rise after the release", what));
+      else if (ready_offset >= 0 && in_ready_rise_edge - released != ready_offset)
+        fail($sformatf("%s: in_ready rose on edge %0d after the release, earlier on edge %0d", what,
+                       in_ready_rise_edge - released, ready_offset));
+      ready_offset = int'(in_ready_rise_edge - released);
+      if (open_offset < 0 && !status[StatusCoreReset])
+        break;
+    end
+    if (open_offset < 0)
+      fail($sformatf("%s: no first edge with CORE_RESET clear found", what));
+    $display("%s: CORE_RESET first reads 0 on edge %0d after the release, in_ready rises on edge %0d",
+             what, open_offset, ready_offset);
+  endtask
+
+  task automatic expect_first_edge(input longint released, input int ack_offset, input int open_offset,
+                                   input int ready_offset, input string what);
+    if (ack_offset != open_offset)
+      fail($sformatf("%s acknowledged on edge %0d after the release, not on edge %0d", what, ack_offset, open_offset));
+    while (fabric_cycle < released + ready_offset)
+      fabric_step();
+    if (in_ready_rise_edge - released != ready_offset)
+      fail($sformatf("%s: in_ready rose on edge %0d after the release, in the probes on edge %0d", what,
+                     in_ready_rise_edge - released, ready_offset));
+    $display("%s acknowledged on edge %0d after the release", what, ack_offset);
+  endtask
+
+  task automatic test_first_requests();
+    logic [31:0] status;
+    longint released;
+    int open_offset;
+    int ready_offset;
+    int ack_offset;
+
+    // START after a core reset alone
+    find_open_edge(1'b1, 1'b0, "core reset", open_offset, ready_offset);
+    arm_volume();
+    pulse_reset(1'b1, 1'b0, released);
+    wait_edge(released + open_offset - 2);
+    reg_write(AddrCtrl, CtrlStart);
+    ack_offset = int'(reg_ack_edge - released);
+    reg_read(AddrStatus, status);
+    if (status[StatusStartRefused] || !status[StatusBusy])
+      fail($sformatf("STATUS 0x%03h after START in the first cycle after a core reset", status));
+    expect_first_edge(released, ack_offset, open_offset, ready_offset, "START after a core reset");
+    queue_volume();
+    wait_done();
+    if (volume_beats_accepted != VolumeBeats || stream_busy)
+      fail($sformatf("DONE after %0d of %0d beats", volume_beats_accepted, VolumeBeats));
+    check_volume();
+
+    // BIST_RUN after a core reset alone
+    pulse_reset(1'b1, 1'b0, released);
+    wait_edge(released + open_offset - 2);
+    reg_write(AddrCtrl, CtrlBistRun);
+    ack_offset = int'(reg_ack_edge - released);
+    reg_read(AddrStatus, status);
+    if (status[StatusBistRefused] || !status[StatusBistBusy])
+      fail($sformatf("STATUS 0x%03h after BIST_RUN in the first cycle after a core reset", status));
+    expect_first_edge(released, ack_offset, open_offset, ready_offset, "BIST_RUN after a core reset");
+    wait_status(StatusBistDone, 1'b1, 400000, "BIST_DONE");
+    reg_read(AddrStatus, status);
+    if (!status[StatusBistPass] || status[StatusBistBusy])
+      fail($sformatf("STATUS 0x%03h after BIST started in the first cycle after a core reset", status));
+    reg_expect(AddrBistFail, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL");
+
+    // BIST_RUN after a fabric reset alone
+    find_open_edge(1'b0, 1'b1, "fabric reset", open_offset, ready_offset);
+    pulse_reset(1'b0, 1'b1, released);
+    wait_edge(released + open_offset - 2);
+    reg_write(AddrCtrl, CtrlBistRun);
+    ack_offset = int'(reg_ack_edge - released);
+    reg_read(AddrStatus, status);
+    if (status[StatusBistRefused] || !status[StatusBistBusy])
+      fail($sformatf("STATUS 0x%03h after BIST_RUN in the first cycle after a fabric reset", status));
+    expect_first_edge(released, ack_offset, open_offset, ready_offset, "BIST_RUN after a fabric reset");
+    wait_status(StatusBistDone, 1'b1, 400000, "BIST_DONE");
+    reg_read(AddrStatus, status);
+    if (!status[StatusBistPass] || status[StatusBistBusy])
+      fail($sformatf("STATUS 0x%03h after BIST started in the first cycle after a fabric reset", status));
+    reg_expect(AddrBistFail, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL");
   endtask
 
   task automatic test_bist();
