@@ -126,7 +126,7 @@ NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check and the four-state simulation |
+| `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check, the four-state simulation and the crossing check |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
 | `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`) |
 | `make top-parasitics`, `make top-eco` | the same on the routed top: the repair also times the top's chain inputs for setup, puts a delay cell on each hold endpoint that it leaves, takes out the flow's repair diodes, and routes the changed nets incrementally with the antenna repair (flow variant `eco`) |
@@ -138,6 +138,7 @@ NumPy.
 | `make top-place`, `make top-grt`, `make top` | top flow to placement, through global route and its repair, or to the end |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, chains, layers, supplies |
 | `make four-state` | four-state reset simulation of the RTL in Icarus |
+| `make crossing-check` | the testbench in Verilator with a monitor bound in that fails when an input of a crossing's core half changes between `core_clk` edges, at a core reset during a write and during a memory test |
 | `make scan-shift`, `make scan-shift-final` | shift through every chain of the placed lane, or of both final levels |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bounds` | geometry error bounds of the reference geometries |
