@@ -127,6 +127,33 @@ foreach net [$block getNets] {
   }
 }
 
+# half-perimeter of a net's pins, in um
+proc eco_net_length {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($units)}]
+}
+
 # legalize only new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -137,10 +164,20 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set wanted {}
+
+set moved {}
+set lengths {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "LOCKED"} {
-    dict set wanted [$inst getName] [$inst getLocation]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
+        lappend nets [$net getName]
+        dict set lengths [$net getName] [eco_net_length $net]
+      }
+    }
+    dict set moved [$inst getName] $nets
   }
 }
 log_cmd detailed_placement
@@ -148,21 +185,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# a cell that legalization moved far from where the repair put it lengthens
-# its nets, so the ECO stops there rather than route them
-set farthest 0
-dict for {name location} $wanted {
-  lassign $location x y
-  lassign [[$block findInst $name] getLocation] new_x new_y
-  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
-  if {$distance > $farthest} {
-    set farthest $distance
-    set farthest_name $name
+# a cell whose nets legalization lengthened far beyond what the repair
+# planned is not routed. the sum over the cell's nets lets a delay cell that
+# the repair put in a channel without rows move along its own path to the
+# channel's mouth.
+set longest 0
+set longest_name none
+dict for {name nets} $moved {
+  set growth 0.0
+  foreach net_name $nets {
+    set growth [expr {$growth + [eco_net_length [$block findNet $net_name]] - [dict get $lengths $net_name]}]
+  }
+  if {$growth > $longest} {
+    set longest $growth
+    set longest_name $name
   }
 }
-utl::info FLW 927 [format "largest legalization move %.1f um ([expr {$farthest > 0 ? $farthest_name : "none"}])" $farthest]
-if {$farthest > 200} {
-  error "legalization moved $farthest_name by $farthest um"
+utl::info FLW 927 [format "largest growth of a moved cell's nets at legalization %.1f um (%s)" $longest $longest_name]
+if {$longest > 200} {
+  error "legalization lengthened the nets of $longest_name by $longest um"
 }
 check_placement -verbose
 
