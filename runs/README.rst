@@ -64,6 +64,8 @@ lane, run 13 sign-off     sign-off      +0.478       0.0          +0.129     n/a
 top, run 13 sign-off      sign-off      +0.394       0.0          +0.033     n/a       drc pass   51.22% of spine       ``release_1_0.rst``
 lane, run 14 sign-off     sign-off      +0.478       0.0          +0.129     n/a       drc pass   not read              ``run14.rst``
 top, run 14 sign-off      sign-off      +0.266       0.0          +0.023     n/a       drc pass   50.68% of spine       ``run14.rst``
+lane, run 15 sign-off     sign-off      +0.478       0.0          +0.129     n/a       drc pass   not read              ``run15.rst``
+top, run 15 base route    GDS           +0.633       0.0          -0.104     0         0 router   not read              ``run15.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit

@@ -17,27 +17,33 @@ channels between the lanes at mid-height and the TopMetal2 straps over the
 lanes, which are drawn from their abstract. `runs/vsc_lane_route.png` shows
 the routed lane of run 12 after its ECO, which run 13 repeats.
 
-**Status. The design is not signed off.** Run 14 is `make signoff CORES=10`
-on a clean clone of commit edf6f80 (`runs/run14.rst`). In it:
+**Status. The design is not signed off.** Commit d76a79e changes the reset
+scheme (review finding U3): the converter and the lanes now enter reset on a
+`core_clk` edge, through a synchronizer of `core_running`, so that their
+outputs into the crossings' core halves never change between edges while
+those halves run. `make crossing-check` fails on the RTL before it and
+passes after (`runs/reset_crossing.rst`). The top has not been signed off
+since.
+
+Run 15 (`runs/run15.rst`) is `make signoff CORES=10` in a clean clone,
+brought from b313cdc to d76a79e and then to b8dca91 as those commits
+landed, none of them changing what an earlier step had built. In it:
 
 - the lane's sign-off gives SIGNOFF PASS (31 groups pass), with the same
-  figures as runs 12 and 13;
-- the top's sign-off fails electrical on one pin, the `sg13g2_buf_1` input
-  buffer of `in_data[52]` (`input5746`), which drives 311.1 fF (at most
-  300 fF) from the west channel's mouth to the input FIFO fenced north, and
-  its 5,068 excepted endpoints differ from the 5,066 recorded, so its record
-  check cannot pass either; slack, clocks, crossings, lvs, gatesim, ir and
-  mutants pass;
-- the top's utilization is 50.68%, inside its band of 49% to 51% (run 13:
-  51.22%), by `scripts/utilization.tcl` on the signed-off database;
-- the top's drc, levels and record groups and the own checks after the
-  sign-off had not ended when this README was written, and no figure of
-  them from run 14 is given here.
+  figures as runs 12 to 14;
+- the top was routed clean (no global-route overflow, 0 router violations),
+  and its first ECO round stopped on the check of legalization moves: a
+  delay cell put halfway along the west channel, which has no rows, was
+  moved 695 um to the channel's mouth. Commit b8dca91 judges the growth of
+  the moved cell's nets instead, and the ECO rounds and the top's sign-off
+  were started again on it. They had not ended when this README was
+  written, and no top sign-off figure of run 15 is given here.
 
-Commit 6072a15, after run 14, starts the channels' input port buffers as
-`sg13g2_buf_4`, as edf6f80 does for the outputs. It has not been through a
-run. Run 13 (`make signoff` of de3070b) failed the top on an output buffer's
-capacitance (636.8 fF against 600 fF), the record and the utilization band.
+Run 14 (`make signoff` of edf6f80, `runs/run14.rst`) gave the lane SIGNOFF
+PASS and failed the top on one input port buffer's capacitance (311.1 fF
+against 300 fF) and on its record (5,068 excepted endpoints against 5,066).
+Commit 6072a15 then sized the channels' input port buffers as
+`sg13g2_buf_4`, and run 15 is the first build with it.
 
 The top's flow did not repeat between runs 12 and 13 (review finding U2).
 After global placement the tie step (`flow/common/ties.tcl`) deleted the
@@ -46,7 +52,8 @@ the object's address, so the deletion order, and with it the ids of every
 cell and net created later, followed the address-space layout of the run.
 Commit 848ec86 deletes them in name order, walks the clock nets by name and
 runs the top's flow with address randomization off. Two clean builds of one
-commit have not been compared since, so U2 stays open.
+commit have not been compared since, so U2 stays open. The lane's figures
+have been equal in runs 12 to 15.
 
 **At the release bars.** The top's release run
 (`--release`) gave SIGNOFF PASS, with its level check reading the lane's
@@ -57,10 +64,11 @@ brings the score to 26 of 30 (86.7%), but sign-off counts an extra bench only
 below the release bars. The four survivors, and the two mutants that only the
 extra bench catches, are in `runs/lane_mutants.rst` with the reason for each.
 
-The RTL is frozen at commit a840199 (see the specification, RTL freeze).
-Every figure below names the run behind it (run 13 is at commit de3070b and
-run 14 at edf6f80),
-and the records are in `runs/`.
+The RTL is frozen at commit a840199, and three changes followed it, the
+last in d76a79e (see the specification, RTL freeze). Every figure below
+names the run behind it (run 13 is at commit de3070b and run 14 at edf6f80),
+and the records are in `runs/`. The top's figures come from the RTL before
+d76a79e.
 
 ## Targets and results
 
@@ -89,11 +97,11 @@ and the records are in `runs/`.
 
 Open items, each with its best figure:
 
-- The top's sign-off in one `make signoff`: run 14 fails capacitance on one
-  input port buffer (311.1 fF against 300 fF) and its excepted endpoints
-  (5,068) differ from the record (5,066); run 13 failed an output port
-  buffer (636.8 fF against 600 fF), the record and the utilization band.
-  Commit 6072a15 sizes every channel port buffer and has not been run.
+- The top's sign-off on the RTL of d76a79e, flat timing included: run 15's
+  ECO rounds and sign-off were running when this README was written. Run 14
+  (RTL before d76a79e) failed capacitance on one input port buffer
+  (311.1 fF against 300 fF) and its excepted endpoints (5,068) differ from
+  the record (5,066), which the RTL change will move again.
 - Review finding U2, the top's flow not repeating between clean builds: the
   cause is fixed in 848ec86, and two clean builds of one commit have not
   been compared since. The count of excepted endpoints has been 5,066,
@@ -108,9 +116,18 @@ Open items, each with its best figure:
   lane at antenna ratios of up to 259.9 against 200 (`runs/release_1_0.rst`),
   which the kit's deck passes.
 
-`signoff/pending` is empty: it lists only items missed after three
-attempts, and these are not. The top's three surviving mutants (a BIST
-enable of lane 2's window, one bit of the output FIFO's commit count and an
+- Review finding U4: a misplaced beat that the converter takes in the
+  edges before it enters reset still sets ALIGN_ERROR (low, kept and stated
+  in the Interface document, section Resets).
+
+`signoff/pending` holds one row, `vsc:crossings`, with a `tool:` reason.
+The reset crossing from `core_running` into `u_running_sync` lies inside
+`core_clk`, and the crossings check takes no entry for it: an entry failed
+with "matches no crossing that an earlier entry has not taken" on run 15's
+placed top. The crossing is listed as a comment in `signoff/vsc.toml`, and
+`make crossing-check` stands in for it. The other open items are not
+pending rows, since the list holds only items missed after three attempts.
+The top's three surviving mutants (a BIST enable of lane 2's window, one bit of the output FIFO's commit count and an
 unreset synchronizer stage) fall within its 85% and were not studied
 further.
 
