@@ -58,3 +58,11 @@ are ``sg13g2_buf_4`` since 6072a15, which this run is the first to build,
 and the delay cell on ``reg_wdata[26]`` is on such a path. Most of the 183
 hold misses before the ECO (worst -0.115 ns on sign-off's extraction) were
 at the configuration copy (``u_regs/cfg_*``).
+
+On b8dca91 the first ECO round inserted 243 cells, resized one and took out
+907 repair diodes, routed 1,119 nets again and ended with 0 router
+violations after its antenna rounds (58 minutes). Its estimate after the
+repair, on sign-off's extraction of the base, was setup +0.281 ns and hold
++0.020 ns, against -0.293 ns and -0.115 ns before. The second round and the
+top's sign-off had not run when this record was written, and the session
+ended before them.
