@@ -35,8 +35,8 @@ landed, none of them changing what an earlier step had built. In it:
   and its first ECO round stopped on the check of legalization moves: a
   delay cell put halfway along the west channel, which has no rows, was
   moved 695 um to the channel's mouth. Commit b8dca91 judges the growth of
-  the moved cell's nets instead, and the ECO rounds and the top's sign-off
-  were started again on it. They had not ended when this README was
+  the moved cell's nets instead. On it the first ECO round routed clean.
+  The second round and the top's sign-off had not run when this README was
   written, and no top sign-off figure of run 15 is given here.
 
 Run 14 (`make signoff` of edf6f80, `runs/run14.rst`) gave the lane SIGNOFF
@@ -97,8 +97,8 @@ d76a79e.
 
 Open items, each with its best figure:
 
-- The top's sign-off on the RTL of d76a79e, flat timing included: run 15's
-  ECO rounds and sign-off were running when this README was written. Run 14
+- The top's sign-off on the RTL of d76a79e, flat timing included: run 15
+  reached the end of the top's first ECO round. Run 14
   (RTL before d76a79e) failed capacitance on one input port buffer
   (311.1 fF against 300 fF) and its excepted endpoints (5,068) differ from
   the record (5,066), which the RTL change will move again.
