@@ -50,8 +50,9 @@ to = ["u_reset_ctrl.u_core_state_sync.stage1", "u_reset_ctrl.u_fabric_down_sync.
 reason = "levels of the reset handshake between the domains, each held until the other side has answered (Interface, Resets)"
 
 # reset crossing inside core_clk, listed here because the crossings check
-# takes no entry for it (an entry of scheme synchroniser or other fails with
-# "matches no crossing that an earlier entry has not taken"). scheme
+# takes no entry for it and judges no reset-domain crossing (entries of scheme
+# synchroniser, reset and other fail with "matches no crossing that an earlier
+# entry has not taken", also when placed ahead of every other entry). scheme
 # synchroniser, modes func and mbist: u_reset_ctrl.core_running, cleared
 # asynchronously by either reset pin, into u_reset_ctrl.u_running_sync.stage1.
 # the converter and the lanes reset from registered copies of its output, so

@@ -122,9 +122,11 @@ Open items, each with its best figure:
 
 `signoff/pending` holds one row, `vsc:crossings`, with a `tool:` reason.
 The reset crossing from `core_running` into `u_running_sync` lies inside
-`core_clk`, and the crossings check takes no entry for it: an entry failed
-with "matches no crossing that an earlier entry has not taken" on run 15's
-placed top. The crossing is listed as a comment in `signoff/vsc.toml`, and
+`core_clk`. The crossings check takes no entry for it, and its help
+(logic, crossings) lists reset-domain crossings as not judged. Entries of
+scheme synchroniser, reset and other failed with "matches no crossing that
+an earlier entry has not taken" on run 15's placed top and again on its
+first-ECO top, also when placed ahead of every other entry. The crossing is listed as a comment in `signoff/vsc.toml`, and
 `make crossing-check` stands in for it. The other open items are not
 pending rows, since the list holds only items missed after three attempts.
 The top's three surviving mutants (a BIST enable of lane 2's window, one bit of the output FIFO's commit count and an
