@@ -10,7 +10,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vsc/config.mk WORK_HOME=$(CURDIR
 LANE_RESULTS = build/vsc_lane/results/ihp-sg13g2/vsc_lane/base
 LANE_FINAL = build/vsc_lane/results/ihp-sg13g2/vsc_lane/eco
 TOP_RESULTS = build/vsc/results/ihp-sg13g2/vsc/base
-TOP_VARIANT = eco2
+TOP_VARIANT = eco3
 OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: lane-place lane lane-views top-views handoff top-place top floorplan-check floorplan-check-lane floorplan-check-top synth-count
@@ -121,6 +121,27 @@ top-eco2:
 	$(TOP_ECO2) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
 	$(TOP_ECO2) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
+
+# a third round on sign-off's extraction of the second (variant eco3, which is
+# signed off): the electrical repair, at margins of 5% on slew and
+# capacitance, for the nets that the second round leaves over sign-off's
+# limits. run 15's second round left two: a sg13g2_nand4_1 of the output
+# FIFO's read multiplexer driving 518 um to vox_data[29]'s register, and the
+# lane pin ctl_busy of u_lane1 driving u_regs/lane_busy[1] (2.576 and
+# 2.538 ns against 2.507 ns at the slow corner). the 20% margins of the
+# flow buffered channel nets where no row is (flow/common/eco.tcl), and the
+# legalization check there stops a round that moves a new cell far.
+.PHONY: top-eco2-parasitics top-eco3
+top-eco2-parasitics:
+	signoff run signoff/vsc.toml -D variant=eco2 --only parasitics --out build/signoff/vsc_eco2
+
+top-eco3: ECO_PARASITICS = build/signoff/vsc_eco2/parasitics
+TOP_ECO3 = $(TOP_FLOW) FLOW_VARIANT=eco3 ECO_FROM=eco2 VSC_ECO=1 ECO_REPAIR_DESIGN=1 SLEW_MARGIN=5 CAP_MARGIN=5 SKIP_BUFFER_REMOVAL=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco3_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+top-eco3:
+	rm -f build/vsc/eco3_changed_nets.txt
+	$(TOP_ECO3) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
+	$(TOP_ECO3) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_FLOW) FLOW_VARIANT=eco3 do-6_report do-gds
 
 top-place:
 	$(TOP_FLOW) place
@@ -253,5 +274,7 @@ signoff:
 	$(MAKE) top-eco
 	$(MAKE) top-eco-parasitics
 	$(MAKE) top-eco2
+	$(MAKE) top-eco2-parasitics
+	$(MAKE) top-eco3
 	$(MAKE) top-signoff
 	$(MAKE) -k verdicts handoff four-state crossing-check scan-shift-final flat-timing utilization channel-congestion ir-sum em-check
