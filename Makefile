@@ -123,20 +123,18 @@ top-eco2:
 	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # a third round on sign-off's extraction of the second (variant eco3, which is
-# signed off): the electrical repair, at margins of 5% on slew and
-# capacitance, for the nets that the second round leaves over sign-off's
-# limits. run 15's second round left two: a sg13g2_nand4_1 of the output
-# FIFO's read multiplexer driving 518 um to vox_data[29]'s register, and the
-# lane pin ctl_busy of u_lane1 driving u_regs/lane_busy[1] (2.576 and
-# 2.538 ns against 2.507 ns at the slow corner). the 20% margins of the
-# flow buffered channel nets where no row is (flow/common/eco.tcl), and the
-# legalization check there stops a round that moves a new cell far.
+# signed off): a buffer beside the driver of each long net whose slew is over
+# 90% of the limit (flow/vsc/eco_slew.tcl), then the timing repair again. run
+# 15's second round left two nets over sign-off's limit at the slow corner: a
+# sg13g2_nand4_1 of the output FIFO's read multiplexer driving 518 um to
+# vox_data[29]'s register (2.576 ns against 2.507 ns), and the lane pin
+# ctl_busy of u_lane1 driving u_regs/lane_busy[1] (2.538 ns).
 .PHONY: top-eco2-parasitics top-eco3
 top-eco2-parasitics:
 	signoff run signoff/vsc.toml -D variant=eco2 --only parasitics --out build/signoff/vsc_eco2
 
 top-eco3: ECO_PARASITICS = build/signoff/vsc_eco2/parasitics
-TOP_ECO3 = $(TOP_FLOW) FLOW_VARIANT=eco3 ECO_FROM=eco2 VSC_ECO=1 ECO_REPAIR_DESIGN=1 SLEW_MARGIN=5 CAP_MARGIN=5 SKIP_BUFFER_REMOVAL=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco3_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+TOP_ECO3 = $(TOP_FLOW) FLOW_VARIANT=eco3 ECO_FROM=eco2 VSC_ECO=1 ECO_REPAIR_DESIGN=0 SKIP_BUFFER_REMOVAL=1 ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) HOLD_SLACK_MARGIN=0.02 ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/vsc/eco_slew.tcl ECO_POST_REPAIR_TCL=$(CURDIR)/flow/common/hold_pins.tcl ECO_CHANGED_NETS=$(CURDIR)/build/vsc/eco3_changed_nets.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 top-eco3:
 	rm -f build/vsc/eco3_changed_nets.txt
 	$(TOP_ECO3) ECO_PREVIEW=1 RUN_LOG_NAME_STEM=6_0_eco_listing run
