@@ -399,7 +399,7 @@ files come from their ECO databases (flow variant ``eco`` of the lane and
      - Built by
    * - ``LEVEL/LEVEL.gds``
      - layout, the top with the lanes and SRAM macros merged
-     - ``make lane-eco``, ``make top-eco2``
+     - ``make lane-eco``, ``make top-eco3``
    * - ``LEVEL/LEVEL.lef``
      - abstract with pins, supply pins and obstructions
      - ``make lane-views``, ``make top-views``
@@ -409,7 +409,7 @@ files come from their ECO databases (flow variant ``eco`` of the lane and
      - ``make lane-views``, ``make top-views``
    * - ``LEVEL/LEVEL.v``
      - netlist after routing, with the scan chains
-     - ``make lane-eco``, ``make top-eco2``
+     - ``make lane-eco``, ``make top-eco3``
    * - ``LEVEL/LEVEL_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
      - parasitics at each corner, the top's with the lanes as abstracts

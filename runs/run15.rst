@@ -63,6 +63,61 @@ On b8dca91 the first ECO round inserted 243 cells, resized one and took out
 907 repair diodes, routed 1,119 nets again and ended with 0 router
 violations after its antenna rounds (58 minutes). Its estimate after the
 repair, on sign-off's extraction of the base, was setup +0.281 ns and hold
-+0.020 ns, against -0.293 ns and -0.115 ns before. The second round and the
-top's sign-off had not run when this record was written, and the session
-ended before them.
++0.020 ns, against -0.293 ns and -0.115 ns before. The session ended before
+the second round.
+
+Second round and its sign-off
+-----------------------------
+
+From 20:54 on 24 December, in the same clone brought to 901724d (documents
+only since b8dca91), ``make top-eco-parasitics top-eco2 top-signoff
+CORES=10``. The second round's hold repair found 28 endpoints, inserted 54
+``sg13g2_dlygate4sd3_1`` and one ``sg13g2_buf_1`` at a pin
+(``u_merger/g_lane[1].u_lane/g_entry[1].stored[18]$_DFF_P_/SCD``), routed 110
+nets again and ended with 0 router violations. Its listing pass estimated
+hold +0.023 ns and no setup miss, and the largest growth of a moved cell's
+nets was 32.2 um.
+
+The top's sign-off of that database (variant ``eco2``) ended::
+
+    SIGNOFF FAIL vsc (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, rebuilt, faults
+
+with setup +0.235 ns, hold +0.024 ns, cell area 713,710 um2, 5,072 excepted
+endpoints, and drc passing after 3,976 s. Its two failures::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_merger/u_output_fifo/vox_data[29]$_DFF_PN0_/D 2.576 ns (at most 2.507), u_merger/u_output_fifo/u_fifo/_1626_/Y 2.574 ns (at most 2.507)
+    fail excepted_endpoints: 5072, recorded as 5066 (within 0.02)
+
+and the same slew item in shift and mbist. The four pins are two nets at the
+slow corner: a ``sg13g2_nand4_1`` of the output FIFO's read multiplexer at
+y = 1,043 um driving ``vox_data[29]``'s register at y = 1,561 um, 518 um
+away, and the lane pin ``u_lane1/ctl_busy`` driving
+``u_regs/lane_busy[1]`` and the antenna cell beside it (2.538 ns). Neither
+ECO round runs the electrical repair (``flow/common/eco.tcl`` gives the
+reason), and the base flow's repair judged these nets on its own estimate.
+
+Third round
+-----------
+
+A first try at commit 084f98f ran the electrical repair in a third round at
+5% margins. Its listing pass buffered the two slew nets and five fanout
+nets, but it left ``_1626_/Y`` at the limit in its own estimate, with its
+repeater ``wire11782`` still driven through most of the wire: the repair
+sees no wire on the nets that it makes in an ECO session (EST-0027). That
+run was stopped during its detailed route.
+
+Commit cef0ea9 puts a ``sg13g2_buf_8`` beside the driver of each net over
+150 um whose slew on sign-off's extraction is over 90% of the limit
+(``flow/vsc/eco_slew.tcl``), ahead of the timing repair. On the second
+round's extraction (``make top-eco2-parasitics``) it looked at 3,641 long
+nets and buffered three::
+
+    [INFO FLW-0976] u_lane1/ctl_busy: slew 2.514 ns, a sg13g2_buf_8 beside it for 2 loads, now 2.490 ns
+    [INFO FLW-0976] u_lane3/ctl_release_mask[0]: slew 2.279 ns, a sg13g2_buf_8 beside it for 2 loads, now 2.250 ns
+    [INFO FLW-0976] u_merger/u_output_fifo/u_fifo/_1626_/Y: slew 2.574 ns, a sg13g2_buf_8 beside it for 1 loads, now 2.508 ns
+
+The "now" figures still carry the old net's extracted wire, which the
+session keeps until the net is routed again. The round found no setup or
+hold miss, moved no cell by more than 41.1 um of net growth, routed 6 nets
+again and ended with 0 router violations (10 minutes). The flow's report of
+``eco3`` gives setup +0.439 ns and hold +0.037 ns.

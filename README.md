@@ -149,7 +149,8 @@ NumPy.
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
 | `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`) |
 | `make top-parasitics`, `make top-eco` | the same on the routed top: the repair also times the top's chain inputs for setup, puts a delay cell on each hold endpoint that it leaves, takes out the flow's repair diodes, and routes the changed nets incrementally with the antenna repair (flow variant `eco`) |
-| `make top-eco-parasitics`, `make top-eco2` | the top's second ECO round on sign-off's extraction of the first: the repair again, and shorter delay cells on chain-input paths with under 0.15 ns of setup where hold allows (flow variant `eco2`, which is signed off) |
+| `make top-eco-parasitics`, `make top-eco2` | the top's second ECO round on sign-off's extraction of the first: the repair again, and shorter delay cells on chain-input paths with under 0.15 ns of setup where hold allows (flow variant `eco2`) |
+| `make top-eco2-parasitics`, `make top-eco3` | the top's third ECO round on sign-off's extraction of the second: a `sg13g2_buf_8` beside the driver of each net over 150 um whose slew is over 90% of the limit, then the timing repair again (flow variant `eco3`, which is signed off) |
 | `make lane-views-base`, `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF; the top is built on the lane's base views and signed off on the ECO's |
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF of each corner and SDC of both levels, the tap and strap table, and the IR and current-density reports, in `build/handoff` (after both sign-off runs) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs, both sign-off runs, the hand-off and every own check; fails unless both verdicts are SIGNOFF PASS and every check passes |
