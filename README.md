@@ -11,7 +11,7 @@ holding a sliding window of four elevation slices in four two-port
 
 ![Top after routing and its ECO](runs/vsc_route.png)
 
-The routed top of run 12 after its two ECO rounds, at the outline fixed at
+The routed top of run 15 after its three ECO rounds, at the outline fixed at
 RTL freeze (3,253.92 x 3,600.66 um): the spine between the lane columns, the
 channels between the lanes at mid-height and the TopMetal2 straps over the
 lanes, which are drawn from their abstract. `runs/vsc_lane_route.png` shows
