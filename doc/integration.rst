@@ -9,12 +9,11 @@ ports and registers are specified in the Specification and the Interface
 documents. This note gives what the chip needs to place, connect, time,
 supply and test the block.
 
-The files below come from run 13, ``make signoff`` on a clean checkout of
-commit de3070b at the outline fixed at RTL freeze
-(``runs/release_1_0.rst``): the lane's ECO database, whose sign-off passes,
-and the top's second ECO round (flow variant ``eco2``), whose sign-off fails
-on the capacitance of one port buffer (``vox_data[33]``, 636.8 fF against
-600 fF) and on its record. The design is not signed off.
+The files below come from run 15, ``make signoff`` in a clean clone brought
+from commit b313cdc to cef0ea9 as the commits landed (``runs/run15.rst``), at
+the outline fixed at RTL freeze: the lane's ECO database, whose sign-off
+passes, and the top's third ECO round (flow variant ``eco3``). Where a figure
+below comes from an earlier run, the run is named.
 
 Clocks
 ------
@@ -186,7 +185,7 @@ most 2,000 flops. The block has 18 chains.
    * - Ports
      - Chains
      - Clock
-     - Length in run 13
+     - Length in run 15
    * - ``scan_in[3q + 2:3q]``, ``scan_out[3q + 2:3q]``
      - three in lane q (``u_lane0`` to ``u_lane3``)
      - ``core_clk``
@@ -198,7 +197,7 @@ most 2,000 flops. The block has 18 chains.
    * - ``scan_in[17:14]``, ``scan_out[17:14]``
      - four of the top
      - ``core_clk``
-     - 1,258 to 1,260 flops
+     - 1,258 to 1,261 flops
 
 The top's chains are stitched by placement after each build, so their
 lengths and the split of bits 17:12 between the domains can change with the
@@ -375,7 +374,7 @@ The block's static drop budget is 2.0% per rail at 1.25 times its
 peak-workload power, summed over the lane and the top and measured from the
 taps. The chip's own drop up to the taps is outside this budget. The block's
 current density is held to 70% of the technology LEF's DC limit at the same
-load, inside the block only. In run 13 the peak window drew 240.2 mW at the
+load, inside the block only. In run 15 the peak window drew 240.7 mW at the
 top, about 200 mA per rail at 1.20 V and 250 mA at 1.25 times peak, an
 estimate on typical-corner power in which the SRAMs' share comes from their
 Liberty models.

@@ -432,9 +432,10 @@ In a lane, a cell row is fed from a via stack every 50.4 um along each rail,
 so no cell is more than 25.2 um of followpin from its stack. The four cut
 levels of a stack are the largest resistance in that path.
 
-The grid was analysed on run 13's final databases at the frozen outline (the
-lane's ECO and the top's second ECO round, ``runs/release_1_0.rst``).
-The peak window drew 240.2 mW at the top. The figures rest on
+The grid was analysed on run 15's final databases at the frozen outline (the
+lane's ECO and the top's third ECO round, ``runs/run15.rst``), by sign-off's
+ir group and ``make ir-sum`` and ``make em-check``. The peak window drew
+240.7 mW at the top. The figures rest on
 typical-corner power and, at the top, on the lanes' abstract views, so they
 are estimates. The SRAMs' internal grid is not in the analysis, and their
 power comes from their Liberty models.
@@ -443,7 +444,7 @@ power comes from their Liberty models.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run 13, frozen outline
+   * - Run 15, frozen outline
      - ``VDD``
      - ``VSS``
      - Limit
@@ -452,14 +453,14 @@ power comes from their Liberty models.
      - 0.464 mV
      - 9.6 mV
    * - top drop at peak
-     - 7.440 mV
-     - 7.660 mV
+     - 7.230 mV
+     - 8.180 mV
      - 9.6 mV
    * - sum at 1.25 times peak
-     - 9.973 mV (0.831%)
-     - 10.155 mV (0.846%)
+     - 9.710 mV (0.809%)
+     - 10.805 mV (0.900%)
      - 24 mV (2.0%)
    * - worst strap or via at 1.25 times peak
-     - 30.9% (TopVia2 at a north tap)
-     - 34.0% (Metal1 rail in the spine)
+     - 31.0% (TopVia2 at a north tap)
+     - 31.5% (Metal1 rail in the spine)
      - 70%
