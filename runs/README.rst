@@ -66,6 +66,8 @@ lane, run 14 sign-off     sign-off      +0.478       0.0          +0.129     n/a
 top, run 14 sign-off      sign-off      +0.266       0.0          +0.023     n/a       drc pass   50.68% of spine       ``run14.rst``
 lane, run 15 sign-off     sign-off      +0.478       0.0          +0.129     n/a       drc pass   not read              ``run15.rst``
 top, run 15 base route    GDS           +0.633       0.0          -0.104     0         0 router   not read              ``run15.rst``
+top, run 15 ECO round 2   sign-off      +0.235       0.0          +0.024     n/a       drc pass   50.51% of spine       ``run15.rst``
+top, run 15 ECO round 3   sign-off      +0.235       0.0          +0.024     n/a       drc pass   50.52% of spine       ``run15.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit

@@ -121,3 +121,88 @@ session keeps until the net is routed again. The round found no setup or
 hold miss, moved no cell by more than 41.1 um of net growth, routed 6 nets
 again and ended with 0 router violations (10 minutes). The flow's report of
 ``eco3`` gives setup +0.439 ns and hold +0.037 ns.
+
+Sign-off of the third round
+---------------------------
+
+``make top-signoff`` with ``TOP_VARIANT = eco3``, from 22:33 in the same
+clone brought to cef0ea9, ended::
+
+    SIGNOFF FAIL vsc (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+    fail excepted_endpoints: 5072, recorded as 5066 (within 0.02)
+
+Every other group passed, drc after 3,483 s. Its figures:
+
+- setup +0.235 ns (func and mbist, slow corner), hold +0.024 ns (shift, fast
+  corner), clock slew 91.6 ps;
+- electrical: worst slew 2.218 ns against 2.507 ns
+  (``u_bist_sequencer/fail_seen[15]``'s D pin, slow corner), worst
+  capacitance 265.9 fF against 300 fF
+  (``u_distributor/win_valid[1]``'s Q pin);
+- 15,982 logic cells and 6,745 registers, cell area 713,781 um2, 240.7 mW in
+  the peak window;
+- mutants 27 of 30 (90%), control 20 of 20; coverage 98.5% of lines and
+  95.4% of branches;
+- crossings 13 of 13 items.
+
+The recorded count of excepted endpoints, 5,066, comes from run 12. Runs 13
+and 14 gave 5,080 and 5,068 on the RTL before d76a79e, and the second round
+of this run 5,072. Which endpoints the six are was not analysed.
+
+Own checks
+----------
+
+Run in the same clone on the third round's database and its sign-off
+folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Check
+     - Result
+     - Figures
+   * - ``make four-state``
+     - pass
+     - 199 cycles of control outputs checked
+   * - ``make crossing-check``
+     - pass
+     - 264,881 changes checked in the resets test and 84,289 in the memory test
+   * - ``make scan-shift-final``
+     - pass
+     - lane 3 chains of 1,624 to 1,625 flops; top 18 chains (the lanes' 12,
+       two of 852 and four of 1,258 to 1,261 flops), no mismatch and no
+       unknown
+   * - ``make flat-timing``
+     - pass
+     - setup +0.373 ns (func and mbist, slow), hold +0.030 ns (shift, fast);
+       the lanes read inside the top give their own sign-off's hold within
+       1 ps at the slow and typical corners and 13 ps at the fast one
+   * - ``make utilization``
+     - pass
+     - lane 53.46%, top 50.52% of the spine less the bus band, both channels
+       39.90 um
+   * - ``make ir-sum``
+     - pass
+     - VDD 9.710 mV (0.809%) and VSS 10.805 mV (0.900%) at 1.25 times peak,
+       lane and top summed
+   * - ``make em-check``
+     - pass
+     - worst 31.5% of the DC limit (Metal1 ``VSS`` rail in the spine), worst
+       via 31.4% (TopVia2 of ``VSS`` at a north tap)
+   * - ``make channel-congestion``
+     - fail
+     - one gcell of the west channel over its adjusted tracks on Metal3
+       (1.038 at (1382.4, 1807.2) um, the spine end) and one on Metal4
+       (1.128 at (0.0, 1800.0) um, the die edge), counted from the route
+       guides of the base route; the router's own worst usage there is 0.941
+       and 0.714, with no overflow
+
+``make four-state`` and ``make crossing-check`` read only the RTL and ran at
+21:34, during the second round's sign-off; ``make channel-congestion`` reads
+the base route's guides and ran then too. Scan shift, utilization, flat
+timing, IR and current density ran on the third round's database and its
+sign-off folder. The crossings note of the sign-off reads "nothing fails
+under the pending row vsc:crossings in signoff 1.6d: remove the row if its
+fault is mended": the row stays, since the check does not judge the crossing
+at all.
