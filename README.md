@@ -74,26 +74,26 @@ d76a79e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 13's sign-off |
-| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 13's sign-off |
-| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 13's sign-off |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.266 ns (run 14), +0.394 ns in func and mbist (run 13) | sign-off, runs 13 and 14 |
-| Hold, every corner | closed | lane +0.129 ns (fast); top +0.023 ns (run 14), +0.033 ns (fast, shift, run 13) | sign-off, runs 13 and 14 |
-| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.394 ns (func and mbist, slow), hold +0.033 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps | `make flat-timing`, run 13 |
-| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 13 |
-| Slew and capacitance | within the Liberty limits | lane within; top one pin over in each run, `input5746/X` (port `in_data[52]`) at 311.1 fF against 300 fF in run 14 and `output6179/X` (port `vox_data[33]`) at 636.8 fF against 600 fF in run 13, at the slow corner in every mode | sign-off, runs 13 and 14 |
+| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 15's sign-off |
+| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 15's sign-off |
+| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 15's sign-off |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.235 ns in func and mbist | sign-off, run 15 |
+| Hold, every corner | closed | lane +0.129 ns (fast); top +0.024 ns (fast, shift) | sign-off, run 15 |
+| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.373 ns (func and mbist, slow), hold +0.030 ns (shift, fast); the lanes inside the top read their own sign-off hold within 1 ps at the slow and typical corners and 13 ps at the fast one | `make flat-timing`, run 15 |
+| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 15 |
+| Slew and capacitance | within the Liberty limits | lane within; top within, worst slew 2.218 ns against 2.507 ns and worst capacitance 265.9 fF against 300 fF at the slow corner, after the third ECO round buffered two nets that were over (2.576 ns and 2.538 ns) | sign-off, run 15 |
 | Die area | the outline fixed at RTL freeze | lane 2,475,725 um2, top 11,716,260 um2, both at their goals | sign-off, run 13 |
-| Utilization, lane | 53%, within one point | 53.46% of the core less the SRAMs | `make utilization`, run 13 |
-| Utilization, top logic region | 50%, within one point | 50.68% of the 472.80 um spine less the band (run 14, `scripts/utilization.tcl` on the signed-off database); 51.22% in run 13, over the band | run 14 by hand, `make utilization` in run 13 |
-| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; no gcell over its adjusted tracks (worst Metal5 0.991) | `make utilization`, `make channel-congestion`, run 13 |
-| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own, all shift without mismatch | `make scan-shift-final`, run 13 |
-| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.831% and VSS 0.846%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 0.620% and 0.638% | `make ir-sum`, run 13 |
-| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 34.0% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 at a north tap), on the combined top and lane network | `make em-check`, run 13 |
-| Clock slew | at most 150 ps | lane 93.3 ps; top 66.5 ps (run 14), 67.8 ps (run 13) | sign-off, runs 13 and 14 |
+| Utilization, lane | 53%, within one point | 53.46% of the core less the SRAMs | `make utilization`, run 15 |
+| Utilization, top logic region | 50%, within one point | 50.52% of the 472.80 um spine less the bus band | `make utilization`, run 15 |
+| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; **not met**: by the route guides one gcell of the west channel is over its adjusted tracks on Metal3 (1.038) and one on Metal4 (1.128), where the router's own usage is 0.941 and 0.714 (run 13: none over, worst 0.991) | `make utilization`, `make channel-congestion`, run 15 |
+| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own (852 to 1,261 flops), all shift without mismatch | `make scan-shift-final`, run 15 |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.809% and VSS 0.900%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.7 mW at the typical corner); the top's own drops are 7.230 mV and 8.180 mV | `make ir-sum`, run 15 |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 31.5% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 of `VSS` at a north tap), on the combined top and lane network | `make em-check`, run 15 |
+| Clock slew | at most 150 ps | lane 93.3 ps; top 91.6 ps | sign-off, run 15 |
 | Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 13 |
-| Top cells | about 14,000 planned, corrected to about 16,000 | 16,081 logic cells, 6,742 registers | sign-off, run 13 |
-| Coverage | 90% of lines and branches | lane 97.9% and 94.3%, top 98.5% and 95.4% | sign-off, run 13 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench; top 27 of 30 (90%), control 20 of 20 | sign-off, run 13, and the lane's release run on run 12's build |
+| Top cells | about 14,000 planned, corrected to about 16,000 | 15,982 logic cells, 6,745 registers | sign-off, run 15 |
+| Coverage | 90% of lines and branches | lane 97.9% and 94.3% (run 13); top 98.5% and 95.4% (run 15) | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench (run 13, and the lane's release run on run 12's build); top 27 of 30 (90%), control 20 of 20 (run 15) | sign-off |
 
 Open items, each with its best figure:
 
