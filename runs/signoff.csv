@@ -51,19 +51,19 @@ vsc,bench_short16_band17_mvoxel_per_s,397.7
 vsc,bench_short16_band18_mvoxel_per_s,398.8
 vsc,bench_short16_band19_mvoxel_per_s,5120
 vsc,bench_short16_mvoxel_per_s,400
-vsc,cell_area_um2,720582
+vsc,cell_area_um2,713781
 vsc,core_area_um2,1.17094e+07
 vsc,die_area_um2,1.17163e+07
-vsc,excepted_endpoints,5066
+vsc,excepted_endpoints,5072
 vsc,exceptions,21
-vsc,hold_slack_ns,0.03839
+vsc,hold_slack_ns,0.024167
 vsc,max_delays_ns,10
 vsc,period_ns,10
-vsc,power_mw,240.206
-vsc,setup_slack_ns,0.264389
-vsc,synth_cells,17012
-vsc,timed_endpoints,50293
-vsc,wire_length_um,4.58586e+06
+vsc,power_mw,240.737
+vsc,setup_slack_ns,0.234847
+vsc,synth_cells,16906
+vsc,timed_endpoints,50320
+vsc,wire_length_um,4.5742e+06
 vsc_lane,bench_band12_mvoxel_per_s,399.5
 vsc_lane,bench_band13_mvoxel_per_s,402.8
 vsc_lane,bench_band14_mvoxel_per_s,398.5
