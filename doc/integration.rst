@@ -456,6 +456,8 @@ The constraints read ``at_mean_arrival`` from the sign-off command's
 ``/opt/signoff/sdc.tcl``, which sets each port's delay against the mean
 arrival of its clock at the port registers. A chip flow without that
 installation must replace those two lines with the clock and the block's
-insertion delay. The lane's database behind these views passed every
-sign-off group of run 13, and the top's failed electrical and record; at the
-release bars the lane's mutant score fails.
+insertion delay. The databases behind these views passed sign-off in run 15
+(SIGNOFF PASS at both levels, the top's in a second run of its sign-off that
+renewed the record); at the release bars the lane's mutant score fails, and
+the project's channel check finds two channel gcells over their tracks by
+the route guides (``runs/run15.rst``).

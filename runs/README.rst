@@ -98,8 +98,9 @@ its sign-off on one port's capacitance and on the record.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that later runs are compared with. Its lane rows come from the lane's
-sign-off at the frozen outline (``top_outline.rst``) and its top rows from the top's sign-off with ``--record`` on
-run 12's databases (``release_1_0.rst``).
+sign-off at the frozen outline (``top_outline.rst``) and its top rows from the
+top's sign-off with ``--record`` on run 15's third ECO round
+(``run15.rst``).
 
 Pictures: ``vsc_route.png`` (the routed top of run 15 after its third ECO round, lanes drawn from their abstract), ``vsc_congestion_run15.png`` (global-route demand over capacity by layer of run 15's top, from ``make channel-congestion``), ``vsc_congestion.png`` (global-route demand over capacity by layer of try F at the frozen outline, ``top_outline.rst``, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane of run 12, which run 13 repeats, after its ECO), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,

@@ -206,3 +206,26 @@ sign-off folder. The crossings note of the sign-off reads "nothing fails
 under the pending row vsc:crossings in signoff 1.6d: remove the row if its
 fault is mended": the row stays, since the check does not judge the crossing
 at all.
+
+Record
+------
+
+From 23:51, a second sign-off run of the same database renewed the record::
+
+    signoff run signoff/vsc.toml -D variant=eco3 --record --out build/signoff/vsc_record
+    N/A   record       65 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vsc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+It took 67 minutes and gave the figures of the first run of the third
+round (setup +0.235 ns, hold +0.024 ns, 5,072 excepted endpoints). The top
+rows of ``runs/signoff.csv`` changed: cell area 720,582 to 713,781 um2,
+excepted endpoints 5,066 to 5,072, hold +0.038 to +0.024 ns, setup +0.264
+to +0.235 ns, synthesis cells 17,012 to 16,906, timed endpoints 50,293 to
+50,320, power 240.2 to 240.7 mW, wire length 4.586 to 4.574 m. The lane rows
+did not change.
+
+``make handoff`` wrote both levels' files from the lane's ECO and the top's
+third round, and its IR and current-density summaries passed. ``make
+verdicts`` reads ``build/signoff/vsc.log``, the run without ``--record``,
+and so still reports its record failure; the passing verdict is in the log
+of the run above.
