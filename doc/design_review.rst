@@ -386,6 +386,7 @@ targets are the project's own flow runs and scripts.
      - The converter and lane resets are registered copies of
        ``core_running`` through the synchronizer ``u_running_sync``, so the
        converter enters reset on a ``core_clk`` edge (commit d76a79e).
+       Run 15 signed off both levels on this RTL (``runs/run15.rst``).
      - ``make crossing-check`` (``runs/reset_crossing.rst``)
    * - U4
      - With U3's fix the converter runs up to four ``core_clk`` edges after
