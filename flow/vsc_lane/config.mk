@@ -60,7 +60,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/vsc_lane/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/common/supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/vsc_lane/antennas.tcl
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
