@@ -191,7 +191,7 @@ CI = build/ci
 
 ci:
 	$(MAKE) -j4 ci-top ci-lane ci-lane-flow crossing-check
-	$(MAKE) ci-early floorplan-check-lane four-state
+	$(MAKE) ci-early floorplan-check-lane four-state antenna-cases
 
 ci-top:
 	signoff run signoff/vsc.toml --only lock,design,bench,coverage,mutants --out $(CI)/vsc
@@ -235,6 +235,31 @@ scan-shift-final:
 	python3 scripts/scan_shift.py $(LANE_FINAL)/6_final.odb vsc_lane
 	python3 scripts/scan_shift.py $(TOP_FINAL)/6_final.odb vsc $(LANE_FINAL)/6_final.odb
 
+# antenna ratios of each level's final GDS with the macros' own metal and
+# gates, a diffusion counting only from the layer whose metal joins it to the
+# gate (scripts/antenna_strict.sh). antenna-cases runs the same check on
+# three drawn gates, of which two must fail.
+.PHONY: antenna-strict antenna-strict-lane antenna-strict-top antenna-cases
+antenna-strict:
+	$(MAKE) -k antenna-strict-lane antenna-strict-top
+
+antenna-strict-lane:
+	scripts/antenna_strict.sh $(LANE_FINAL)/6_final.gds vsc_lane build/antenna/vsc_lane 4
+
+antenna-strict-top:
+	scripts/antenna_strict.sh $(TOP_FINAL)/6_final.gds vsc build/antenna/vsc 4
+
+ANTENNA_CASES = build/antenna/cases
+antenna-cases:
+	mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) tests/cases/ownchecks/antenna_cases.py $(ANTENNA_CASES)/cases.gds
+	for entry in GOOD:0 PLATE:1 LATE_DIODE:1; do \
+	  cell=$${entry%:*}; expect=$${entry#*:}; \
+	  scripts/antenna_strict.sh $(ANTENNA_CASES)/cases.gds $$cell $(ANTENNA_CASES)/$$cell 2 > $(ANTENNA_CASES)/$$cell.txt; status=$$?; \
+	  echo "$$cell: exit $$status, expected $$expect: $$(tail -n 1 $(ANTENNA_CASES)/$$cell.txt)"; \
+	  test $$status -eq $$expect || exit 1; \
+	done
+
 # every level from a clean checkout to GDS, then the sign-off command and the
 # own checks. the lane's ECO and sign-off run beside the top's route. a
 # sign-off run ends with its verdict, whatever it is, and the verdicts target
@@ -275,4 +300,4 @@ signoff:
 	$(MAKE) top-eco2-parasitics
 	$(MAKE) top-eco3
 	$(MAKE) top-signoff
-	$(MAKE) -k verdicts handoff four-state crossing-check scan-shift-final flat-timing utilization channel-congestion ir-sum em-check
+	$(MAKE) -k verdicts handoff four-state crossing-check scan-shift-final flat-timing utilization channel-congestion ir-sum em-check antenna-strict

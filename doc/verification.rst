@@ -170,10 +170,14 @@ as long.
 Checks on the routed levels
 ---------------------------
 
-Four more scripts cover what the sign-off command leaves to the project. Each
+Five more scripts cover what the sign-off command leaves to the project. Each
 prints ``NAME PASS`` or ``NAME FAIL: reason`` as its last line, exits with 1
 on a failure, and fails when a file, report section or figure that it needs
 is missing. Each was seen to fail on the bad inputs in ``tests/cases/ownchecks``.
+The antenna check exits with 2 where it cannot run (no layout, a kit deck
+that did not take each of its changes once, a KLayout run that failed, or a
+report it cannot read), so that ``make antenna-cases`` tells a gate over the
+limit from a run that did not happen.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +210,17 @@ is missing. Each was seen to fail on the bad inputs in ``tests/cases/ownchecks``
        against the technology LEF's ``DCCURRENTDENSITY`` for its layer
        (width from the layout) or cut (``scripts/em_check.py``)
      - every segment and via at most 70% of its limit
+
+   * - ``make antenna-strict``
+     - Antenna ratios of each level's final GDS, with the metal and gates
+       inside the macros (the SRAMs in the lane, the lanes in the top), by the kit's antenna deck with three changes:
+       at each layer a gate's metal counts while no diffusion above 0.16 um2
+       is joined to it by the metal up to that layer, and the cumulative sum
+       of those layers is compared with the ratio without a diode (200) for
+       every gate (``scripts/antenna_strict.sh``, which writes the changed
+       deck to ``build/antenna/LEVEL/strict.drc``, and
+       ``scripts/antenna_report.py``)
+     - no gate over the limit on any layer or via
 
 The utilization band is the target with one point either side of it, so
 both a denser layout and an outline left too large fail.
