@@ -165,10 +165,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the cells that legalization may move: new and resized ones. a macro (FIRM)
+# or a fixed cell stays, and the growth of its nets is counted at the cells
+# that moved.
 set moved {}
 set lengths {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
