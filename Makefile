@@ -34,6 +34,23 @@ lane-eco: ECO_PARASITICS = build/signoff/vsc_lane_base/parasitics
 lane-eco:
 	$(LANE_FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) ECO_MACRO_OUTPUT_CAP=64e-15 ECO_DONT_USE=sg13g2_buf_1 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) lane-eco-antennas
+
+# the ECO's antenna round: the strict antenna check of its GDS and, where a
+# gate is over the limit, a diode beside it on each of its input nets, in a
+# round of the ECO on its own database (no parasitics, no repair), whose
+# changed nets are routed again. the router's antenna check does not see
+# these gates, whose drivers join them only above the layers that reach them.
+# antenna-strict-lane judges the result.
+LANE_ECO_ANTENNAS = build/antenna/vsc_lane_eco
+.PHONY: lane-eco-antennas
+lane-eco-antennas:
+	scripts/antenna_strict.sh $(LANE_FINAL)/6_final.gds vsc_lane $(LANE_ECO_ANTENNAS) 4; \
+	  test $$? -lt 2 && test -f $(LANE_ECO_ANTENNAS)/points.txt
+	if [ -s $(LANE_ECO_ANTENNAS)/points.txt ]; then \
+	  $(LANE_FLOW) FLOW_VARIANT=eco ECO_FROM=eco ECO_ANTENNA_ONLY=1 ECO_ANTENNA_POINTS=$(CURDIR)/$(LANE_ECO_ANTENNAS)/points.txt ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/common/eco_strict_antennas.tcl RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas run && \
+	  $(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
 
 # one session for each corner, so that no view takes another corner's delays.
 # the top is built on the views of the lane's own build and signed off on the

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Reads the report of the strict antenna deck (scripts/antenna_strict.sh).
 
-usage: antenna_report.py REPORT.lyrdb
+usage: antenna_report.py REPORT.lyrdb [POINTS]
 
 Prints each category's count of gates over the limit, then each gate once,
 the worst first, with its location, the lowest layer whose rule it fails
-and the ratio there. Last line ANTENNA_STRICT PASS with
+and the ratio there. With POINTS, also writes each such gate's cell and
+location (x y in um), one a line, for an ECO that puts diodes beside them. Last line ANTENNA_STRICT PASS with
 exit status 0 when the report lists no item, ANTENNA_STRICT FAIL: reason
 with exit status 1 otherwise. A missing or unreadable report, an item of an
 unknown category or an item without its ratio fails too.
@@ -39,8 +40,8 @@ def fail(reason, code=1):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: antenna_report.py REPORT.lyrdb", 2)
+    if len(sys.argv) not in (2, 3):
+        fail("usage: antenna_report.py REPORT.lyrdb [POINTS]", 2)
     try:
         root = ET.parse(sys.argv[1]).getroot()
     except (OSError, ET.ParseError) as error:
@@ -87,6 +88,10 @@ def main():
         gates.setdefault((cell, round(x, 3), round(y, 3)), (ratio, category))
     listed = sorted(gates.items(), key=lambda g: -g[1][0] if g[1][0] == g[1][0] else 0)
     print(f"{len(listed)} gates over the limit")
+    if len(sys.argv) == 3:
+        with open(sys.argv[2], "w") as points:
+            for (cell, x, y), _ in listed:
+                points.write(f"{cell} {x:.3f} {y:.3f}\n")
     for (cell, x, y), (ratio, category) in listed[:60]:
         print(f"  gate at ({x:.3f}, {y:.3f}) um in {cell}: {category} ratio {ratio:.1f}")
     if len(listed) > 60:

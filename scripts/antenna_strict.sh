@@ -29,7 +29,7 @@ mkdir -p "$out"
 # klayout reads the report path relative to the layout, so both are absolute
 out=$(cd "$out" && pwd)
 gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
-rm -f "$out/report.lyrdb" "$out/klayout.log"
+rm -f "$out/report.lyrdb" "$out/klayout.log" "$out/points.txt"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$out/strict.drc"
 # each change must have been made exactly once, or the deck is not the one
@@ -51,4 +51,4 @@ if [ $status -ne 0 ]; then
   echo "ANTENNA_STRICT FAIL: klayout exit $status"
   exit 2
 fi
-python3 "$here/antenna_report.py" "$out/report.lyrdb"
+python3 "$here/antenna_report.py" "$out/report.lyrdb" "$out/points.txt"

@@ -23,11 +23,19 @@ if {[info exists ::env(ECO_DONT_USE)]} {
   set_dont_use $::env(ECO_DONT_USE)
 }
 
+# ECO_ANTENNA_ONLY = 1 makes a round of the ECO_PRE_REPAIR_TCL edits alone,
+# with no parasitics, repair or timing report: the antenna round after the
+# strict antenna check, whose diodes sign-off then times.
+set antenna_only [expr {[info exists ::env(ECO_ANTENNA_ONLY)] && $::env(ECO_ANTENNA_ONLY)}]
+
 # parasitics
 # sign-off's own extraction is read when the sign-off run of this database
 # has left it, because it carries the corner scaling that sign-off judges by.
 # without it the flow's rules are extracted here, unscaled, for both corners.
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+if {$antenna_only} {
+  set corners {}
+}
 set from_signoff 1
 dict for {corner name} $corners {
   if {![file exists $::env(ECO_PARASITICS)/$name.spef]} {
@@ -35,7 +43,9 @@ dict for {corner name} $corners {
   }
 }
 file mkdir $::env(OBJECTS_DIR)
-if {$from_signoff} {
+if {$antenna_only} {
+  utl::info FLW 920 "ECO of antenna diodes alone: no parasitics, no repair"
+} elseif {$from_signoff} {
   dict for {corner name} $corners {
     eco_hierarchical_spef $::env(ECO_PARASITICS)/$name.spef $::env(OBJECTS_DIR)/eco_$corner.spef
     log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
@@ -51,10 +61,11 @@ if {$from_signoff} {
     log_cmd read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
-utl::info FLW 920 "ECO parasitics from [expr {$from_signoff ? "sign-off in $::env(ECO_PARASITICS)" : "extraction with $::env(RCX_RULES)"}]"
-
-# starting point
-eco_report "before the ECO"
+if {!$antenna_only} {
+  utl::info FLW 920 "ECO parasitics from [expr {$from_signoff ? "sign-off in $::env(ECO_PARASITICS)" : "extraction with $::env(RCX_RULES)"}]"
+  # starting point
+  eco_report "before the ECO"
+}
 
 # incremental session
 # the top's global route needs the flow's routing layers and adjustments, or
@@ -102,25 +113,27 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
 # electrical, then setup, then hold
 # ECO_MACRO_OUTPUT_CAP is the macros' Liberty limit on their outputs (64 fF
 # for the SRAM)
-if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)]} {
+if {!$antenna_only && [info exists ::env(ECO_MACRO_OUTPUT_CAP)]} {
   eco_buffer_macro_outputs $::env(ECO_MACRO_OUTPUT_CAP) $::env(CAP_MARGIN) sg13g2_buf_4
 }
 # ECO_REPAIR_DESIGN = 0 leaves the electrical repair out. at the top, with the
 # flow's 20% margins on sign-off's extraction, it buffered channel nets where
 # no row is, and legalization moved a buffer 1.2 mm, while sign-off passed
 # every electrical check of that database.
-if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
-  repair_design_helper
-}
-repair_timing_helper -setup
-repair_timing_helper -hold
-# edits of the level's own after the repair
-if {[info exists ::env(ECO_POST_REPAIR_TCL)]} {
-  foreach script $::env(ECO_POST_REPAIR_TCL) {
-    source $script
+if {!$antenna_only} {
+  if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    repair_design_helper
   }
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  # edits of the level's own after the repair
+  if {[info exists ::env(ECO_POST_REPAIR_TCL)]} {
+    foreach script $::env(ECO_POST_REPAIR_TCL) {
+      source $script
+    }
+  }
+  eco_report "after repair, changed nets estimated"
 }
-eco_report "after repair, changed nets estimated"
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] && [lsearch -exact $kept_before [$net getName]] < 0} {
     $net setDoNotTouch 0
