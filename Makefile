@@ -158,6 +158,17 @@ top-eco3:
 	$(TOP_ECO3) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco3 do-6_report do-gds
 
+# the same antenna round on the top's last ECO round, on its own database
+TOP_ECO_ANTENNAS = build/antenna/vsc_eco
+.PHONY: top-eco-antennas
+top-eco-antennas:
+	scripts/antenna_strict.sh $(TOP_FINAL)/6_final.gds vsc $(TOP_ECO_ANTENNAS) 4; \
+	  test $$? -lt 2 && test -f $(TOP_ECO_ANTENNAS)/points.txt
+	if [ -s $(TOP_ECO_ANTENNAS)/points.txt ]; then \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) ECO_FROM=$(TOP_VARIANT) ECO_ANTENNA_ONLY=1 ECO_ANTENNA_POINTS=$(CURDIR)/$(TOP_ECO_ANTENNAS)/points.txt ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/common/eco_strict_antennas.tcl ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas run && \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) do-6_report do-gds; \
+	fi
+
 top-place:
 	$(TOP_FLOW) place
 
@@ -316,5 +327,6 @@ signoff:
 	$(MAKE) top-eco2
 	$(MAKE) top-eco2-parasitics
 	$(MAKE) top-eco3
+	$(MAKE) top-eco-antennas
 	$(MAKE) top-signoff
 	$(MAKE) -k verdicts handoff four-state crossing-check scan-shift-final flat-timing utilization channel-congestion ir-sum em-check antenna-strict

@@ -2,8 +2,9 @@
 # (scripts/antenna_strict.sh) found over the limit, on each of the cell's
 # input nets. ECO_ANTENNA_POINTS names the check's points file: a line for
 # each gate, the cell of the layout that holds it and its location in um.
-# a gate inside a macro is reported and left, since its diode is already at
-# the macro's pin.
+# a gate inside a macro or a hardened block (a point in another cell of the
+# layout) is reported and left, since the diodes at the block's pins are
+# already there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -25,7 +26,8 @@ foreach line $lines {
   }
   lassign $line cell x y
   if {$cell ne [$block getName]} {
-    utl::error FLW 942 "antenna point in cell $cell, not in [$block getName]"
+    utl::warn FLW 942 "gate at ($x, $y) of cell $cell lies inside a hardened block; left as it is"
+    continue
   }
   set px [expr {round($x * $dbu)}]
   set py [expr {round($y * $dbu)}]
