@@ -18,7 +18,7 @@ global route.
 
 Row U1 was found after the final build, by the stricter copy of the kit's
 antenna deck that counts a driver's diffusion only where a lower layer joins
-it, run on run 12's top GDS. It is open. Row U2 was found by run 13, the
+it, run on run 12's top GDS. Its fix is built in run 16. Row U2 was found by run 13, the
 second ``make signoff`` of the same flow inputs. Its cause is fixed in the
 flow, and it stays open until two clean builds agree. Row U3 was found after
 run 14 by working a core reset alone through the RTL cycle by cycle. Its fix
@@ -348,11 +348,17 @@ targets are the project's own flow runs and scripts.
        reads 200.3. The kit's deck in sign-off's drc group and the flow's
        antenna check pass all of them.
      - high
-     - Not fixed in release 1.0. A fix is a repair diode on each of these
-       SRAM input nets in the lane's flow, which changes the lane's layout
-       and needs a new build of both levels.
-     - stricter antenna deck on run 12's top GDS (``runs/release_1_0.rst``);
-       open
+     - Fixed in the lane from run 16. A diode goes on every SRAM input, every
+       gate that an SRAM output drives and every gate that a lane input
+       drives before detailed placement (``flow/vsc_lane/antennas.tcl``),
+       and each level's last ECO ends with an antenna round that puts a
+       diode beside every gate that the strict check still finds
+       (``make lane-eco-antennas``, ``make top-eco-antennas``). The strict
+       check is the project's own ``make antenna-strict``. The diodes take
+       the lane's utilization to 54.19%, outside its band (README, open
+       items).
+     - ``make antenna-strict`` on run 16's final lane and top: no gate
+       over the limit in either (``runs/run16.rst``); closed
    * - U2
      - The top's flow does not repeat between clean builds at a fixed thread
        count. Runs 12 and 13 agree through global placement and part at the

@@ -78,6 +78,32 @@ Keep-outs
 Signals therefore cross a strip on Metal5 alone. The cells occupy the channel
 from 409.15 to 1,371.04 um, 961.89 um high.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The kit's antenna rules count the metal joined to a gate before any
+diffusion joins it, summed over the layers. The router sees neither the
+wire inside an SRAM's input (up to 41% of the limit by the macro's LEF) nor
+the gates behind the lane's inputs, whose drivers lie outside the lane, so
+such a net can break the rule in the GDS while the flow's antenna check
+passes it. Before detailed placement, ``flow/vsc_lane/antennas.tcl`` puts an
+``sg13g2_antennanp`` on
+
+- every SRAM input pin, in the first row in front of the pin's 20 um band,
+- every gate that an SRAM output drives, beside its cell, and
+- every gate that a lane input drives (``core_clk`` aside), beside its cell.
+
+In run 16 these were 1,248, 256 and 369 diodes. Detailed placement moved
+cells by at most 55.4 um, and the SRAM pins' diodes ended 23 to 66 um
+(median 32.6 um, in x plus y) from their pins.
+
+The lane's ECO ends with an antenna round (``make lane-eco-antennas``): the
+strict antenna check (``make antenna-strict-lane``, Verification, Checks on
+the routed levels) reads the ECO's GDS, and a diode goes beside each cell
+that it finds over the limit, on each of its input nets, whose wires are
+then routed again. The top does the same after its last ECO round
+(``make top-eco-antennas``).
+
 Outline
 ~~~~~~~
 

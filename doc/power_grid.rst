@@ -432,10 +432,11 @@ In a lane, a cell row is fed from a via stack every 50.4 um along each rail,
 so no cell is more than 25.2 um of followpin from its stack. The four cut
 levels of a stack are the largest resistance in that path.
 
-The grid was analysed on run 15's final databases at the frozen outline (the
-lane's ECO and the top's third ECO round, ``runs/run15.rst``), by sign-off's
-ir group and ``make ir-sum`` and ``make em-check``. The peak window drew
-240.7 mW at the top. The figures rest on
+The grid was analysed on run 16's final databases at the frozen outline (the
+lane's ECO with its antenna round and the top's third ECO round with its
+antenna round, ``runs/run16.rst``), by sign-off's ir group and
+``make ir-sum`` and ``make em-check``. The peak window drew 240.2 mW at the
+top. The figures rest on
 typical-corner power and, at the top, on the lanes' abstract views, so they
 are estimates. The SRAMs' internal grid is not in the analysis, and their
 power comes from their Liberty models.
@@ -444,23 +445,23 @@ power comes from their Liberty models.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run 15, frozen outline
+   * - Run 16, frozen outline
      - ``VDD``
      - ``VSS``
      - Limit
    * - lane drop at peak
-     - 0.538 mV
-     - 0.464 mV
+     - 0.605 mV
+     - 0.539 mV
      - 9.6 mV
    * - top drop at peak
-     - 7.230 mV
-     - 8.180 mV
+     - 7.890 mV
+     - 7.280 mV
      - 9.6 mV
    * - sum at 1.25 times peak
-     - 9.710 mV (0.809%)
-     - 10.805 mV (0.900%)
+     - 10.619 mV (0.885%)
+     - 9.774 mV (0.814%)
      - 24 mV (2.0%)
    * - worst strap or via at 1.25 times peak
-     - 31.0% (TopVia2 at a north tap)
-     - 31.5% (Metal1 rail in the spine)
+     - 32.3% (Metal1 rail in the spine)
+     - 31.3% (TopVia2 at a north tap)
      - 70%

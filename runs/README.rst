@@ -68,6 +68,11 @@ lane, run 15 sign-off     sign-off      +0.478       0.0          +0.129     n/a
 top, run 15 base route    GDS           +0.633       0.0          -0.104     0         0 router   not read              ``run15.rst``
 top, run 15 ECO round 2   sign-off      +0.235       0.0          +0.024     n/a       drc pass   50.51% of spine       ``run15.rst``
 top, run 15 ECO round 3   sign-off      +0.235       0.0          +0.024     n/a       drc pass   50.52% of spine       ``run15.rst``
+lane, run 16 base route   GDS           +0.33        0.0          not read   0         0 router   not read              ``run16.rst``
+lane, run 16 ECO          stopped       not read     not read     not read   n/a       not run    not read              ``run16.rst``
+lane, run 16 sign-off     sign-off      +0.500       0.0          +0.145     n/a       drc pass   54.19% of core        ``run16.rst``
+top, run 16 base route    GDS           +1.11        0.0          not read   0         0 router   not read              ``run16.rst``
+top, run 16 sign-off      sign-off      +0.251       0.0          +0.023     n/a       drc pass   50.76% of spine       ``run16.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit
@@ -98,11 +103,10 @@ its sign-off on one port's capacitance and on the record.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that later runs are compared with. Its lane rows come from the lane's
-sign-off at the frozen outline (``top_outline.rst``) and its top rows from the
-top's sign-off with ``--record`` on run 15's third ECO round
-(``run15.rst``).
+sign-off and its top rows from the top's sign-off, both with ``--record``,
+on run 16's final databases (``run16.rst``).
 
-Pictures: ``vsc_route.png`` (the routed top of run 15 after its third ECO round, lanes drawn from their abstract), ``vsc_congestion_run15.png`` (global-route demand over capacity by layer of run 15's top, from ``make channel-congestion``), ``vsc_congestion.png`` (global-route demand over capacity by layer of try F at the frozen outline, ``top_outline.rst``, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane of run 12, which run 13 repeats, after its ECO), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
+Pictures: ``vsc_route.png`` (the routed top of run 16 after its third ECO round and its antenna round, lanes drawn from their abstract), ``vsc_congestion_run15.png`` (global-route demand over capacity by layer of run 15's top, from ``make channel-congestion``), ``vsc_congestion.png`` (global-route demand over capacity by layer of try F at the frozen outline, ``top_outline.rst``, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane of run 16 after its ECO and antenna round), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,
 the spine and the top's TopMetal2 straps; the lanes are drawn from their
 abstract, which has no cells). Both were drawn by ``scripts/layout_picture.py``

@@ -11,43 +11,47 @@ holding a sliding window of four elevation slices in four two-port
 
 ![Top after routing and its ECO](runs/vsc_route.png)
 
-The routed top of run 15 after its three ECO rounds, at the outline fixed at
-RTL freeze (3,253.92 x 3,600.66 um): the spine between the lane columns, the
-channels between the lanes at mid-height and the TopMetal2 straps over the
-lanes, which are drawn from their abstract. `runs/vsc_lane_route.png` shows
-the routed lane of run 12 after its ECO, which run 13 repeats.
+The routed top of run 16 after its three ECO rounds and its antenna round,
+at the outline fixed at RTL freeze (3,253.92 x 3,600.66 um): the spine
+between the lane columns, the channels between the lanes at mid-height and
+the TopMetal2 straps over the lanes, which are drawn from their abstract.
+`runs/vsc_lane_route.png` shows the routed lane of run 16 after its ECO.
 
-**Status. Both levels give SIGNOFF PASS on the current RTL; the design is
-not released.** Run 15 (`runs/run15.rst`) is `make signoff CORES=10` in a
-clean clone, brought from b313cdc to cef0ea9 as the commits landed, none of
-them changing what an earlier step had built. It is the first build of the
-RTL of d76a79e, in which the converter and the lanes enter reset on a
-`core_clk` edge through a synchronizer of `core_running`, so that their
-outputs into the crossings' core halves never change between edges while
-those halves run (review finding U3). `make crossing-check` fails on the RTL
-before it and passes after (`runs/reset_crossing.rst`). In run 15:
+**Status. Run 16 (`runs/run16.rst`) rebuilt both levels with antenna
+diodes at the lane's SRAM inputs; both levels give SIGNOFF PASS
+(each with `--record`, 30 groups); the design is not released.** Run 16 is a build
+in a clean clone on a new machine, started as `make signoff CORES=10` at
+555f191 and completed by hand in the Makefile's order as commits 35f52a7,
+df6276e and c7e5f9a landed (the lane ECO's legalization guard, and the
+antenna rounds of both levels). Both sign-off runs were made with
+`--record`, since the lane's layout changed, and renewed `runs/signoff.csv`.
+In run 16:
 
-- the lane's sign-off gives SIGNOFF PASS (31 groups), with the figures of
-  runs 12 to 14;
-- the top was routed clean and closed in three ECO rounds. The sign-off of
-  the second failed on the slew of two long nets at the slow corner, and
-  the third round (cef0ea9) put a `sg13g2_buf_8` beside their drivers. The
-  sign-off of the third passed every group but the record (5,072 excepted
-  endpoints against run 12's 5,066), and a second run of it with
-  `--record` gave SIGNOFF PASS (30 groups) and renewed `runs/signoff.csv`;
-- the own checks on those databases pass (flat timing, scan shift, four-state
-  reset, crossing check, utilization, IR and current density), except
-  `make channel-congestion`: by the route guides of the base route one gcell
-  of the west channel is over its adjusted tracks on Metal3 (1.038) and one
-  on Metal4 (1.128). The router's own usage there is 0.941 and 0.714, with
-  no overflow. The requirement of no channel gcell over its tracks is
-  therefore not met by the project's own measure in this build.
-
-Run 14 (`make signoff` of edf6f80, `runs/run14.rst`) gave the lane SIGNOFF
-PASS and failed the top on one input port buffer's capacitance (311.1 fF
-against 300 fF) and on its record (5,068 excepted endpoints against 5,066).
-Commit 6072a15 then sized the channels' input port buffers as
-`sg13g2_buf_4`, and run 15 is the first build with it.
+- the stricter antenna check (`make antenna-strict`, the kit's antenna deck
+  with a diffusion counted only from the layer whose metal joins it to the
+  gate) finds no gate over the limit in the lane's final GDS, where run 12's
+  had four SRAM inputs at up to 259.9 (review finding U1), nor in the
+  top's, which holds the lanes' layout. The antenna rounds mended one gate
+  at each level (200.5 in the lane, 200.4 at the top) that the base
+  diodes had left;
+- the lane gives SIGNOFF PASS (30 groups; the run without `--record` failed
+  only its record, on 22,692 excepted endpoints against 22,656), with setup
+  +0.500 ns and hold +0.145 ns;
+- the top gives SIGNOFF PASS (30 groups), with setup +0.251 ns and hold
+  +0.023 ns;
+- the own checks pass (four-state reset, crossing check, scan shift,
+  strict antennas, IR, current density, top utilization 50.76%), except
+  three. `make flat-timing` fails in shift at the slow corner by 0.109 ns
+  (TNS 1.865 ns), on paths from `core_rst_n` through the reset
+  controller's test bypass into the lanes' reset trees: each level bounds
+  its own reset tree by the same 10 ns, and the path through both takes
+  10.1 ns with the recovery time (`runs/run16.rst`, Own checks); run 15
+  passed. `make utilization` fails
+  on the lane: the 1,874 diodes take 10,200 um2 and the lane's utilization
+  to 54.19%, outside the band of 52% to 54% at the frozen outline (run 15:
+  53.46%). `make channel-congestion` fails as in run 15: by the base
+  route's guides three gcells of the west channel are over their adjusted
+  tracks on Metal3 (worst 1.038) and two on Metal4 (worst 1.053).
 
 The top's flow did not repeat between runs 12 and 13 (review finding U2).
 After global placement the tie step (`flow/common/ties.tcl`) deleted the
@@ -56,9 +60,7 @@ the object's address, so the deletion order, and with it the ids of every
 cell and net created later, followed the address-space layout of the run.
 Commit 848ec86 deletes them in name order, walks the clock nets by name and
 runs the top's flow with address randomization off. Two clean builds of one
-commit have not been compared since, so U2 stays open. The lane's figures
-have been equal in runs 12 to 15, and the top's excepted endpoints were
-5,066, 5,080, 5,068 and 5,072 in runs 12 to 15.
+commit have not been compared since, so U2 stays open.
 
 **At the release bars.** The top's release run
 (`--release`) gave SIGNOFF PASS, with its level check reading the lane's
@@ -71,63 +73,73 @@ extra bench catches, are in `runs/lane_mutants.rst` with the reason for each.
 
 The RTL is frozen at commit a840199, and three changes followed it, the
 last in d76a79e (see the specification, RTL freeze). Every figure below
-names the run behind it (run 13 is at commit de3070b, run 14 at edf6f80 and
-run 15 on the RTL of d76a79e), and the records are in `runs/`.
+names the run behind it (run 13 is at commit de3070b, run 14 at edf6f80,
+run 15 on the RTL of d76a79e and run 16 on the same RTL, with the flow of
+c7e5f9a), and the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 15's sign-off |
-| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 15's sign-off |
-| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 15's sign-off |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.478 ns; top +0.235 ns in func and mbist | sign-off, run 15 |
-| Hold, every corner | closed | lane +0.129 ns (fast); top +0.024 ns (fast, shift) | sign-off, run 15 |
-| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.373 ns (func and mbist, slow), hold +0.030 ns (shift, fast); the lanes inside the top read their own sign-off hold within 1 ps at the slow and typical corners and 13 ps at the fast one | `make flat-timing`, run 15 |
-| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 15 |
-| Slew and capacitance | within the Liberty limits | lane within; top within, worst slew 2.218 ns against 2.507 ns and worst capacitance 265.9 fF against 300 fF at the slow corner, after the third ECO round buffered two nets that were over (2.576 ns and 2.538 ns) | sign-off, run 15 |
+| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 16's sign-off |
+| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 16's sign-off |
+| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 16's sign-off |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.500 ns; top +0.251 ns in func and mbist | sign-off, run 16 |
+| Hold, every corner | closed | lane +0.145 ns (fast); top +0.023 ns (fast, shift) | sign-off, run 16 |
+| Flat timing across the hierarchy | setup and hold in every mode and corner | **not met**: shift at the slow corner, setup -0.109 ns (TNS -1.865 ns) on the reset paths from `core_rst_n` into the lanes' reset trees; func and mbist +0.282 ns; hold +0.017 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps (run 15: setup +0.373 ns) | `make flat-timing`, run 16 |
+| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 16 |
+| Antennas in the GDS, with the macros' metal and a diffusion counted from the layer that joins it | ratio at most 200 | no gate over the limit in either level's final GDS (run 12's lane: 259.9 at an SRAM input) | `make antenna-strict`, run 16 |
+| Slew and capacitance | within the Liberty limits | lane within; top within, worst slew 2.224 ns against 2.507 ns and worst capacitance 276.1 fF against 300 fF at the slow corner | sign-off, run 16 |
 | Die area | the outline fixed at RTL freeze | lane 2,475,725 um2, top 11,716,260 um2, both at their goals | sign-off, run 13 |
-| Utilization, lane | 53%, within one point | 53.46% of the core less the SRAMs | `make utilization`, run 15 |
-| Utilization, top logic region | 50%, within one point | 50.52% of the 472.80 um spine less the bus band | `make utilization`, run 15 |
-| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; **not met**: by the route guides one gcell of the west channel is over its adjusted tracks on Metal3 (1.038) and one on Metal4 (1.128), where the router's own usage is 0.941 and 0.714 (run 13: none over, worst 0.991) | `make utilization`, `make channel-congestion`, run 15 |
-| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own (852 to 1,261 flops), all shift without mismatch | `make scan-shift-final`, run 15 |
-| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.809% and VSS 0.900%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.7 mW at the typical corner); the top's own drops are 7.230 mV and 8.180 mV | `make ir-sum`, run 15 |
-| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 31.5% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 of `VSS` at a north tap), on the combined top and lane network | `make em-check`, run 15 |
-| Clock slew | at most 150 ps | lane 93.3 ps; top 91.6 ps | sign-off, run 15 |
-| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 13 |
-| Top cells | about 14,000 planned, corrected to about 16,000 | 15,982 logic cells, 6,745 registers | sign-off, run 15 |
-| Coverage | 90% of lines and branches | lane 97.9% and 94.3% (run 13); top 98.5% and 95.4% (run 15) | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench (run 13, and the lane's release run on run 12's build); top 27 of 30 (90%), control 20 of 20 (run 15) | sign-off |
+| Utilization, lane | 53%, within one point | **not met**: 54.19% of the core less the SRAMs, of which the antenna diodes take 0.73 points (run 15: 53.46%) | `make utilization`, run 16 |
+| Utilization, top logic region | 50%, within one point | 50.76% of the 472.80 um spine less the bus band | `make utilization`, run 16 |
+| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; **not met**: by the route guides three gcells of the west channel are over their adjusted tracks on Metal3 (worst 1.038) and two on Metal4 (worst 1.053) (run 13: none over, worst 0.991) | `make utilization`, `make channel-congestion`, run 16 |
+| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own (852 to 1,261 flops), all shift without mismatch | `make scan-shift-final`, run 16 |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.885% and VSS 0.814%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 7.890 mV and 7.280 mV | `make ir-sum`, run 16 |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 32.3% (Metal1 `VDD` rail in the spine), worst via 31.3% (TopVia2 of `VSS` at a north tap), on the combined top and lane network | `make em-check`, run 16 |
+| Clock slew | at most 150 ps | lane 90.1 ps; top 69.0 ps | sign-off, run 16 |
+| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 16 |
+| Top cells | about 14,000 planned, corrected to about 16,000 | 15,982 logic cells, 6,745 registers | sign-off, run 16 |
+| Coverage | 90% of lines and branches | lane 97.9% and 94.3%; top 98.5% and 95.4% | sign-off, run 16 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench (the lane's release run on run 12's build); top 27 of 30 (90%), control 20 of 20 | sign-off, run 16 |
 
 Open items, each with its best figure:
 
+- Flat timing across the hierarchy: `make flat-timing` fails on run 16 in
+  shift at the slow corner, setup -0.109 ns (TNS -1.865 ns), on the reset
+  paths from `core_rst_n` through the top's test bypass into the lanes'
+  reset trees (4.88 ns in the top, 4.91 ns in the lane, 0.318 ns of
+  recovery, against the 10 ns bound). Each level's SDC bounds its own tree
+  by the whole 10 ns, so both sign-offs pass. The bound needs splitting
+  between the levels, or the top's part (an input buffer `sg13g2_buf_1`
+  driving 176 fF at 1.11 ns of slew) a stronger driver, and either needs a
+  new build. Run 15 passed (worst +0.373 ns).
+- The lane's utilization: 54.19% in run 16, against 53% within one point,
+  at the outline fixed at RTL freeze. The antenna diodes take 0.73 points.
+  Of the 1,874, the 1,248 at the SRAM inputs and the one of the antenna
+  round cover the faults of review finding U1; the 369 beside the gates of
+  lane inputs and the 256 beside the gates of SRAM outputs were added as a
+  precaution and take 3,402 um2 (0.24 points). A lane without them is
+  estimated from these areas at 53.94%; it has not been built.
 - The channel requirement (no gcell over its tracks): `make
-  channel-congestion` fails on run 15's base route, by one gcell of the west
-  channel on Metal3 (1.038, at the spine end) and one on Metal4 (1.128, at
-  the die edge), counted from the route guides. It passed on run 13's route
-  (worst 0.991). The cause of the change was not analysed, and mending it
-  needs a new route of the top.
+  channel-congestion` fails on run 16's base route, by three gcells of the
+  west channel on Metal3 (worst 1.038, at the spine end) and two on Metal4
+  (worst 1.053, at the die edge), counted from the route guides (run 15:
+  1.038 and 1.128). It passed on run 13's route (worst 0.991). The cause
+  was not analysed, and mending it needs a new route of the top.
 - Review finding U2, the top's flow not repeating between clean builds: the
   cause is fixed in 848ec86, and two clean builds of one commit have not
   been compared since. The count of excepted endpoints has been 5,066,
-  5,080, 5,068 and 5,072 in runs 12 to 15 (run 15 on new RTL).
+  5,080, 5,068 and 5,072 in runs 12 to 15 (run 15 on new RTL), and
+  5,074 in run 16 on the lane with diodes.
 - The lane's mutant score at the release bars, as above. No survivor of the
   lane's own bench can be shown from the top's ports
   (`runs/lane_mutants_top_ports.rst`).
 - Review finding T5 (tie cells of lane pins placed far from their pins), as
   `doc/design_review.rst` gives it.
-- Review finding U1: the stricter copy of the kit's antenna deck, which
-  sign-off does not run, finds gates of three SRAMs' input pins inside the
-  lane at antenna ratios of up to 259.9 against 200 (`runs/release_1_0.rst`),
-  which the kit's deck passes.
-
 - Review finding U4: a misplaced beat that the converter takes in the
   edges before it enters reset still sets ALIGN_ERROR (low, kept and stated
   in the Interface document, section Resets).
-- `make verdicts` reads the top's sign-off run without `--record`, whose
-  record check failed before the figures were renewed, so `make signoff`
-  in run 15's clone ends with that failure; the top's passing verdict is
-  the second run (`runs/run15.rst`, section Record).
 
 `signoff/pending` holds one row, `vsc:crossings`, with a `tool:` reason.
 The reset crossing from `core_running` into `u_running_sync` lies inside
@@ -135,14 +147,13 @@ The reset crossing from `core_running` into `u_running_sync` lies inside
 (logic, crossings) lists reset-domain crossings as not judged. Entries of
 scheme synchroniser, reset and other failed with "matches no crossing that
 an earlier entry has not taken" on run 15's placed top and again on its
-first-ECO top, also when placed ahead of every other entry. The third
-round's sign-off notes that nothing fails under the row; it stays, since
-the check does not judge the crossing at all. The crossing is listed as a
+first-ECO top, also when placed ahead of every other entry, and an entry
+of scheme synchroniser placed first failed the same way on run 16's placed
+top. It stays, since the check does not judge the crossing at all. The crossing is listed as a
 comment in `signoff/vsc.toml`, and
 `make crossing-check` stands in for it. The other open items are not
 pending rows, since the list holds only items missed after three attempts.
-The top's three surviving mutants (a BIST enable of lane 2's window, one bit of the output FIFO's commit count and an
-unreset synchronizer stage) fall within its 85% and were not studied
+The top's surviving mutants fall within its 85% and were not studied
 further.
 
 ## Tools
@@ -157,16 +168,18 @@ NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check, the four-state simulation and the crossing check |
+| `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check, the four-state simulation, the crossing check and the antenna check's cases |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
-| `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`) |
+| `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`), ending with its antenna round (`make lane-eco-antennas`): the strict antenna check of the ECO's GDS, and a diode beside each gate that it finds over the limit, routed in a round of the ECO on its own database |
 | `make top-parasitics`, `make top-eco` | the same on the routed top: the repair also times the top's chain inputs for setup, puts a delay cell on each hold endpoint that it leaves, takes out the flow's repair diodes, and routes the changed nets incrementally with the antenna repair (flow variant `eco`) |
 | `make top-eco-parasitics`, `make top-eco2` | the top's second ECO round on sign-off's extraction of the first: the repair again, and shorter delay cells on chain-input paths with under 0.15 ns of setup where hold allows (flow variant `eco2`) |
 | `make top-eco2-parasitics`, `make top-eco3` | the top's third ECO round on sign-off's extraction of the second: a `sg13g2_buf_8` beside the driver of each net over 150 um whose slew is over 90% of the limit, then the timing repair again (flow variant `eco3`, which is signed off) |
+| `make top-eco-antennas` | the same antenna round on the top's third ECO round, written back into `eco3`; a gate inside a lane is reported and left |
 | `make lane-views-base`, `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF; the top is built on the lane's base views and signed off on the ECO's |
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF of each corner and SDC of both levels, the tap and strap table, and the IR and current-density reports, in `build/handoff` (after both sign-off runs) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs, both sign-off runs, the hand-off and every own check; fails unless both verdicts are SIGNOFF PASS and every check passes |
 | `make flat-timing`, `make utilization`, `make ir-sum`, `make em-check`, `make channel-congestion` | own checks on the levels' ECO databases and sign-off results (`TOP_VARIANT=base` points them at the top's routed database); the channel check reads the top's global route |
+| `make antenna-strict` (`antenna-strict-lane`, `antenna-strict-top`) | own check of antenna ratios on each level's final GDS, with the macros' metal and gates, by the kit's antenna deck changed so that a diffusion counts only from the layer whose metal joins it to the gate (`scripts/antenna_strict.sh`); `make antenna-cases` shows it pass one drawn gate and fail two |
 | `make top-place`, `make top-grt`, `make top` | top flow to placement, through global route and its repair, or to the end |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, chains, layers, supplies |
 | `make four-state` | four-state reset simulation of the RTL in Icarus |
