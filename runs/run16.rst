@@ -227,7 +227,11 @@ one bound. Run 15's flat timing passed every mode (worst setup +0.373 ns);
 the lane's reset tree was placed anew around the diodes in this run. The
 bound was not split between the levels, and the top's part, whose input
 buffer ``input5697`` is a ``sg13g2_buf_1`` driving 176 fF at a slew of
-1.11 ns, was not resized; either needs a new build and sign-off.
+1.11 ns, was not resized; either needs a new build and sign-off. A copy of
+the flat session (shift, slow corner) with ``replace_cell input5697
+sg13g2_buf_4`` before its report, on the same netlists and parasitics,
+gave the same endpoint +0.862 ns, its buffer 0.473 ns in place of 0.981 ns;
+that is an estimate without placement or routing.
 
 Not run or not checked
 ----------------------

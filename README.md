@@ -113,7 +113,9 @@ Open items, each with its best figure:
   by the whole 10 ns, so both sign-offs pass. The bound needs splitting
   between the levels, or the top's part (an input buffer `sg13g2_buf_1`
   driving 176 fF at 1.11 ns of slew) a stronger driver, and either needs a
-  new build. Run 15 passed (worst +0.373 ns).
+  new build. With that buffer swapped for a `sg13g2_buf_4` in the flat
+  session alone, on the same parasitics, the worst path reads +0.862 ns;
+  this is an estimate, not a build. Run 15 passed (worst +0.373 ns).
 - The lane's utilization: 54.19% in run 16, against 53% within one point,
   at the outline fixed at RTL freeze. The antenna diodes take 0.73 points.
   Of the 1,874, the 1,248 at the SRAM inputs and the one of the antenna
