@@ -302,13 +302,16 @@ lane-closure:
 	$(MAKE) lane-eco lane-views
 	$(MAKE) lane-signoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of layout
+SIGNOFF_FLAGS =
+
 lane-signoff:
 	mkdir -p build/signoff
-	signoff run signoff/vsc_lane.toml --out build/signoff/vsc_lane 2>&1 | tee build/signoff/vsc_lane.log
+	signoff run signoff/vsc_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/vsc_lane 2>&1 | tee build/signoff/vsc_lane.log
 
 top-signoff:
 	mkdir -p build/signoff
-	signoff run signoff/vsc.toml -D variant=$(TOP_VARIANT) --out build/signoff/vsc 2>&1 | tee build/signoff/vsc.log
+	signoff run signoff/vsc.toml -D variant=$(TOP_VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/vsc 2>&1 | tee build/signoff/vsc.log
 
 verdicts:
 	grep -H '^SIGNOFF' build/signoff/vsc_lane.log build/signoff/vsc.log

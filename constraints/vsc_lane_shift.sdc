@@ -55,7 +55,18 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # reset
 # the top releases core_rst_n from its own synchronizer, and assertion is
-# asynchronous, so the lane keeps only a bound on the reset tree.
-set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# asynchronous, so the lane keeps only a bound on the reset tree. the 10 ns
+# from the ideal clock edge through the reset trees (Integration notes,
+# Ports) is shared between the levels: the top brings core_rst_n to this pin
+# within 3.5 ns, its input delay here, and the lane's tree takes the other
+# 6.5 ns with its flops' recovery time. the timing views carry no check on
+# this pin: the top bounds its own part of the tree up to the pin, and a
+# check in the view would take the lane's part, less its clock latency, out
+# of the top's 3.5 ns.
+if {![info exists ::env(VSC_VIEWS)]} {
+  set_input_delay -clock core_clk 3.5 [get_ports core_rst_n]
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_false_path -hold -from [get_ports core_rst_n]
+} else {
+  set_false_path -from [get_ports core_rst_n]
+}

@@ -86,6 +86,20 @@ set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# the lanes take 6.5 ns of the 10 ns from their core_rst_n pins, with the
+# recovery time, in their own constraints, so the top brings the reset to
+# those pins within 3.5 ns: from the port through the test bypass, and from
+# the releasing synchronizer, whose launch clock is ignored as above. flat
+# timing across the levels (VSC_FLAT) reads the lanes' netlists in place of
+# their views and holds the whole path to the 10 ns alone.
+if {![info exists ::env(VSC_FLAT)]} {
+  set lane_resets [get_pins u_lane*/core_rst_n]
+  if {[llength $lane_resets] != 4} {
+    error "expected the core_rst_n pins of four lanes, found [llength $lane_resets]"
+  }
+  set_max_delay 3.5 -ignore_clock_latency -from [get_ports core_rst_n] -to $lane_resets
+  set_max_delay 3.5 -ignore_clock_latency -to $lane_resets
+}
 
 # clock-domain crossings
 # every crossing goes through a Gray-coded pointer, a pulse synchronizer or

@@ -83,7 +83,12 @@ foreach lane $lanes {
   lappend lane_clock_pins {*}$pins
 }
 set_disable_timing $lane_clock_pins
+# the top's constraints share the reset bound out to the lanes' pins where
+# the lanes are hardened blocks; here both levels are one netlist, and the
+# whole bound from the reset ports applies.
+set ::env(VSC_FLAT) 1
 read_sdc constraints/vsc_$mode.sdc
+unset ::env(VSC_FLAT)
 unset_disable_timing $lane_clock_pins
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]

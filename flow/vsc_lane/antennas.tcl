@@ -1,17 +1,19 @@
-# antenna diodes at the hardened blocks' boundaries, placed before detailed
-# placement so that every later stage sees them.
+# antenna protection at the SRAM macros' inputs, placed before detailed
+# placement so that every later stage sees it.
 #
 # the kit's antenna rules count the metal that joins a gate before a driver's
 # or a diode's diffusion joins it, summed up the layers. the router sees
 # neither the gates nor the wires inside the SRAM macros (the wire inside a
-# macro's input takes up to 41% of the limit) nor the gates behind the lane's
-# own inputs, whose drivers are outside the lane, so a new route moves such
-# faults from net to net. a diode therefore goes
-#   - beside every input pin of each SRAM macro, in the first row in front of
-#     the pin's keep-out band,
-#   - beside every gate that an SRAM output drives, and
-#   - beside every gate that a lane input port drives (the clock port aside,
-#     whose net the clock tree takes over).
+# macro's input takes up to 41% of the limit), so a new route moves such
+# faults from net to net, and a gate inside a macro cannot be mended after
+# routing. each input pin of each SRAM macro therefore gets, in the first row
+# in front of the pin's keep-out band,
+#   - its tie cell, where a tie cell alone drives the pin: the tie's output
+#     diffusion (0.39 um2 in sg13g2_tiehi, 0.30 um2 in sg13g2_tielo, both
+#     over the deck's 0.16 um2) joins the net on Metal1 as a diode's does,
+#   - an sg13g2_antennanp otherwise.
+# a standard-cell gate over the limit after routing is mended by the ECO's
+# antenna round (flow/common/eco_strict_antennas.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -23,7 +25,7 @@ set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
 set core [$block getCoreArea]
 
 if {[$block findInst sram_antenna_1] ne "NULL"} {
-  utl::info FLW 931 "antenna diodes at the SRAM and port boundaries already placed"
+  utl::info FLW 931 "antenna diodes at the SRAM inputs already placed"
   return
 }
 
@@ -38,22 +40,27 @@ proc add_diode {block master prefix net x y} {
   [$diode findITerm A] connect $net
 }
 
-# a diode for each standard-cell input on the net, beside its cell
-proc add_sink_diodes {block master prefix net} {
-  foreach sink [$net getITerms] {
-    set inst [$sink getInst]
-    if {[[$inst getMaster] isBlock] || [[$sink getMTerm] getIoType] ne "INPUT"} {
+# the tie cell that alone drives an SRAM input, or NULL
+proc lone_tie {net} {
+  set tie NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
-    if {[[$inst getMaster] getName] eq [$master getName]} {
-      continue
+    if {$tie ne "NULL" || ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      return NULL
     }
-    set box [$inst getBBox]
-    add_diode $block $master $prefix $net [$box xMin] [$box yMin]
+    set tie $inst
   }
+  if {[llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  return $tie
 }
 
-array set ::lane_diodes {sram_antenna 0 sink_antenna 0 input_antenna 0}
+array set ::lane_diodes {sram_antenna 0}
+set moved_ties 0
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -75,28 +82,23 @@ foreach inst [$block getInsts] {
       } else {
         set y [expr {[$pin yMax] + $keepout}]
       }
-      add_diode $block $diode_master sram_antenna $net $x $y
-    } elseif {$io eq "OUTPUT"} {
-      add_sink_diodes $block $diode_master sink_antenna $net
+      set tie [lone_tie $net]
+      if {$tie ne "NULL"} {
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [[$tie getMaster] getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [[$tie getMaster] getHeight]))}]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr moved_ties
+      } else {
+        add_diode $block $diode_master sram_antenna $net $x $y
+      }
     }
   }
 }
 
-set clock_ports {core_clk}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
-    continue
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  add_sink_diodes $block $diode_master input_antenna $net
-}
-
-utl::info FLW 932 "antenna diodes placed: $::lane_diodes(sram_antenna) at SRAM inputs, $::lane_diodes(sink_antenna) at gates that SRAM outputs drive, $::lane_diodes(input_antenna) at gates that lane inputs drive"
-if {$::lane_diodes(sram_antenna) == 0} {
-  utl::error FLW 933 "no SRAM input was found for an antenna diode"
+utl::info FLW 932 "SRAM inputs: $::lane_diodes(sram_antenna) antenna diodes placed, $moved_ties tie cells moved in front of their pins"
+if {$::lane_diodes(sram_antenna) == 0 || $moved_ties == 0} {
+  utl::error FLW 933 "expected SRAM inputs both with a diode and with a tie cell alone: $::lane_diodes(sram_antenna) diodes, $moved_ties ties"
 }
 
 source $::env(REPO_FLOW)/common/supplies.tcl
