@@ -82,20 +82,21 @@ Antenna diodes
 ~~~~~~~~~~~~~~
 
 The kit's antenna rules count the metal joined to a gate before any
-diffusion joins it, summed over the layers. The router sees neither the
-wire inside an SRAM's input (up to 41% of the limit by the macro's LEF) nor
-the gates behind the lane's inputs, whose drivers lie outside the lane, so
-such a net can break the rule in the GDS while the flow's antenna check
-passes it. Before detailed placement, ``flow/vsc_lane/antennas.tcl`` puts an
-``sg13g2_antennanp`` on
+diffusion joins it, summed over the layers. The router does not see the wire
+inside an SRAM's input (up to 41% of the limit by the macro's LEF), so such a
+net can break the rule in the GDS while the flow's antenna check passes it,
+and a gate inside a macro cannot be mended once routed. Before detailed
+placement, ``flow/vsc_lane/antennas.tcl`` gives every SRAM input pin a
+diffusion in the first row in front of the pin's 20 um band:
 
-- every SRAM input pin, in the first row in front of the pin's 20 um band,
-- every gate that an SRAM output drives, beside its cell, and
-- every gate that a lane input drives (``core_clk`` aside), beside its cell.
+- its tie cell, where a tie cell alone drives the pin. The tie's output
+  diffusion (0.39 um2 in ``sg13g2_tiehi``, 0.30 um2 in ``sg13g2_tielo``,
+  measured in the kit's cell GDS) is over the deck's 0.16 um2 and joins the
+  net on Metal1, as a diode's does;
+- an ``sg13g2_antennanp`` on every other SRAM input.
 
-In run 16 these were 1,248, 256 and 369 diodes. Detailed placement moved
-cells by at most 55.4 um, and the SRAM pins' diodes ended 23 to 66 um
-(median 32.6 um, in x plus y) from their pins.
+Gates of standard cells get no diode before routing: the antenna round below
+mends any that the routed GDS shows over the limit.
 
 The lane's ECO ends with an antenna round (``make lane-eco-antennas``): the
 strict antenna check (``make antenna-strict-lane``, Verification, Checks on
@@ -186,6 +187,15 @@ the other side's register. The lane constraints give 4.0 ns of the 10 ns
 after uncertainty to the lane's own pin-to-register paths. The top's paths to
 a lane pin must then fit in 4.0 ns, including the run across the spine to the
 far lane of a shared ``cfg_`` or ``bist_`` bundle.
+
+The reset ``core_rst_n`` has no register at the lane pin, so the 10 ns bound
+on the reset trees (Integration notes, Ports and budgets) is shared instead. The top brings it
+to each lane's pin within 3.5 ns of the ideal clock edge, through the test
+bypass from the port and from the releasing synchronizer, and the lane's tree
+takes the other 6.5 ns with its flops' recovery time. Each level's
+constraints hold its own part in every mode, and the lane's timing views carry
+no check on the pin. Flat timing across the levels (``make flat-timing``)
+holds the whole path to the 10 ns.
 
 Top
 ---

@@ -105,8 +105,11 @@ Every input is driven by an ``sg13g2_buf_2`` and every output is loaded with
 
 The reset inputs are timed from the ideal clock edge with a maximum delay of
 10 ns through the block's reset trees and no hold check, because each reset is
-released through the block's own synchronizers. ``scan_en`` and
-``test_mode`` are held by case analysis in every mode.
+released through the block's own synchronizers. Inside the block the bound
+is shared between the top and the lanes (Floorplan, Lane, Pins): 3.5 ns to
+the lanes' ``core_rst_n`` pins and 6.5 ns through each lane's tree, with the
+recovery time. ``scan_en`` and ``test_mode`` are held by case analysis in
+every mode.
 
 Beam-sum bus
 ------------
