@@ -36,21 +36,25 @@ lane-eco:
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) lane-eco-antennas
 
-# the ECO's antenna round: the strict antenna check of its GDS and, where a
-# gate is over the limit, a diode beside it on each of its input nets, in a
-# round of the ECO on its own database (no parasitics, no repair), whose
-# changed nets are routed again. the router's antenna check does not see
-# these gates, whose drivers join them only above the layers that reach them.
-# antenna-strict-lane judges the result.
+# the ECO's antenna rounds: the strict antenna check of its GDS and, where a
+# gate is over the limit, a diode beside it on each of its input nets (for a
+# gate inside an SRAM, a buffer that drives the SRAM's pin alone), in a round
+# of the ECO on its own database (no parasitics, no repair), whose changed
+# nets are routed again. the router's antenna check does not see these
+# gates, whose drivers join them only above the layers that reach them. a
+# second round follows a first that changed anything. a round runs only for
+# gates in the level's own cell (a gate inside a hardened block is the
+# block's), and antenna-strict-lane judges the result.
 LANE_ECO_ANTENNAS = build/antenna/vsc_lane_eco
 .PHONY: lane-eco-antennas
 lane-eco-antennas:
-	scripts/antenna_strict.sh $(LANE_FINAL)/6_final.gds vsc_lane $(LANE_ECO_ANTENNAS) 4; \
-	  test $$? -lt 2 && test -f $(LANE_ECO_ANTENNAS)/points.txt
-	if [ -s $(LANE_ECO_ANTENNAS)/points.txt ]; then \
-	  $(LANE_FLOW) FLOW_VARIANT=eco ECO_FROM=eco ECO_ANTENNA_ONLY=1 ECO_ANTENNA_POINTS=$(CURDIR)/$(LANE_ECO_ANTENNAS)/points.txt ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/common/eco_strict_antennas.tcl RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas run && \
-	  $(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds; \
-	fi
+	for round in 1 2; do \
+	  scripts/antenna_strict.sh $(LANE_FINAL)/6_final.gds vsc_lane $(LANE_ECO_ANTENNAS)/round$$round 4; \
+	  test $$? -lt 2 && test -f $(LANE_ECO_ANTENNAS)/round$$round/points.txt || exit 1; \
+	  grep -q '^vsc_lane ' $(LANE_ECO_ANTENNAS)/round$$round/points.txt || exit 0; \
+	  $(LANE_FLOW) FLOW_VARIANT=eco ECO_FROM=eco ECO_ANTENNA_ONLY=1 ECO_ANTENNA_POINTS=$(CURDIR)/$(LANE_ECO_ANTENNAS)/round$$round/points.txt ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/common/eco_strict_antennas.tcl RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas$$round run && \
+	  $(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+	done
 
 # one session for each corner, so that no view takes another corner's delays.
 # the top is built on the views of the lane's own build and signed off on the
@@ -158,16 +162,17 @@ top-eco3:
 	$(TOP_ECO3) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco3 do-6_report do-gds
 
-# the same antenna round on the top's last ECO round, on its own database
+# the same antenna rounds on the top's last ECO round, on its own database
 TOP_ECO_ANTENNAS = build/antenna/vsc_eco
 .PHONY: top-eco-antennas
 top-eco-antennas:
-	scripts/antenna_strict.sh $(TOP_FINAL)/6_final.gds vsc $(TOP_ECO_ANTENNAS) 4; \
-	  test $$? -lt 2 && test -f $(TOP_ECO_ANTENNAS)/points.txt
-	if [ -s $(TOP_ECO_ANTENNAS)/points.txt ]; then \
-	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) ECO_FROM=$(TOP_VARIANT) ECO_ANTENNA_ONLY=1 ECO_ANTENNA_POINTS=$(CURDIR)/$(TOP_ECO_ANTENNAS)/points.txt ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/common/eco_strict_antennas.tcl ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas run && \
-	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) do-6_report do-gds; \
-	fi
+	for round in 1 2; do \
+	  scripts/antenna_strict.sh $(TOP_FINAL)/6_final.gds vsc $(TOP_ECO_ANTENNAS)/round$$round 4; \
+	  test $$? -lt 2 && test -f $(TOP_ECO_ANTENNAS)/round$$round/points.txt || exit 1; \
+	  grep -q '^vsc ' $(TOP_ECO_ANTENNAS)/round$$round/points.txt || exit 0; \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) ECO_FROM=$(TOP_VARIANT) ECO_ANTENNA_ONLY=1 ECO_ANTENNA_POINTS=$(CURDIR)/$(TOP_ECO_ANTENNAS)/round$$round/points.txt ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/common/eco_strict_antennas.tcl ECO_ROUTE_TCL=$(CURDIR)/flow/vsc/fastroute.tcl ECO_ROUTE_ARGS=-allow_congestion RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas$$round run && \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) do-6_report do-gds || exit 1; \
+	done
 
 top-place:
 	$(TOP_FLOW) place
