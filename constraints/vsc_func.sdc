@@ -103,8 +103,13 @@ if {![info exists ::env(VSC_FLAT)]} {
   if {[llength $lane_resets] != 4} {
     error "expected the core_rst_n pins of four lanes, found [llength $lane_resets]"
   }
-  set_max_delay 3.5 -ignore_clock_latency -from [get_ports core_rst_n] -to $lane_resets
   set_max_delay 3.5 -ignore_clock_latency -to $lane_resets
+  # the port reaches the lanes' pins only through the test bypass, which
+  # test_mode at 0 closes here; the flow leaves test_mode free (VSC_FLOW)
+  # and repairs the bypass to the share that the shift mode holds.
+  if {[info exists ::env(VSC_FLOW)]} {
+    set_max_delay 3.5 -ignore_clock_latency -from [get_ports core_rst_n] -to $lane_resets
+  }
 }
 
 # clock-domain crossings

@@ -97,7 +97,9 @@ if {![info exists ::env(VSC_FLAT)]} {
   if {[llength $lane_resets] != 4} {
     error "expected the core_rst_n pins of four lanes, found [llength $lane_resets]"
   }
-  set_max_delay 3.5 -ignore_clock_latency -from [get_ports core_rst_n] -to $lane_resets
+  # the port reaches the lanes' pins only through the test bypass, which
+  # test_mode at 0 closes in this mode, so only the releasing synchronizer's
+  # path is bounded.
   set_max_delay 3.5 -ignore_clock_latency -to $lane_resets
 }
 

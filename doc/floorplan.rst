@@ -98,11 +98,16 @@ diffusion in the first row in front of the pin's 20 um band:
 Gates of standard cells get no diode before routing: the antenna round below
 mends any that the routed GDS shows over the limit.
 
-The lane's ECO ends with an antenna round (``make lane-eco-antennas``): the
+The lane's ECO ends with antenna rounds (``make lane-eco-antennas``): the
 strict antenna check (``make antenna-strict-lane``, Verification, Checks on
 the routed levels) reads the ECO's GDS, and a diode goes beside each cell
 that it finds over the limit, on each of its input nets, whose wires are
-then routed again. The top does the same after its last ECO round
+then routed again. A gate inside an SRAM cannot take a diode beside it:
+there a ``sg13g2_buf_2`` goes in front of the SRAM input pin nearest the
+gate in x, in the first row past the pin's band, and drives that pin alone,
+so that the buffer's output diffusion joins the pin's short net on Metal1
+and the long route ends at the buffer's input. A second round follows a
+first that changed anything. The top does the same after its last ECO round
 (``make top-eco-antennas``).
 
 Outline

@@ -1,6 +1,7 @@
-# the top's third ECO round (ECO_POST_REPAIR_TCL): a long net whose driver's
+# the top's third ECO round (ECO_PRE_REPAIR_TCL): a long net whose driver's
 # slew, on sign-off's extraction, is over ECO_SLEW_FRACTION (0.9) of the
-# limit gets a buffer beside its driver that drives all the net's loads. the
+# limit, or whose driver is over its capacitance limit there, gets a buffer
+# beside its driver that drives all the net's loads. the
 # repair's own buffering sees no wire on the nets it makes in an ECO session
 # (EST-0027): on run 15's second round it put its repeater where the driver
 # still drove most of the wire, and its estimate stayed at the limit.
@@ -16,6 +17,21 @@ if {![string is double -strict $limit] || $limit <= 0} {
   utl::error FLW 971 "no slew limit to judge against ($limit)"
 }
 utl::info FLW 972 [format "slew limit %.4f ns, drivers over %.3f ns are buffered" $limit [expr {$fraction * $limit}]]
+
+# drivers over their capacitance limit, from the report that sign-off reads
+set listing [file join $::env(OBJECTS_DIR) eco_capacitance.rpt]
+report_check_types -max_capacitance -violators -no_line_splits -digits 6 > $listing
+set handle [open $listing]
+set over_capacitance {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)} $line -> pin limit cap slack]} {
+    dict set over_capacitance $pin $cap
+  } elseif {[string match *VIOLATED* $line]} {
+    utl::error FLW 979 "capacitance report line not understood: $line"
+  }
+}
+close $handle
+utl::info FLW 980 "[dict size $over_capacitance] drivers over their capacitance limit"
 
 set targets {}
 set looked 0
@@ -44,11 +60,16 @@ foreach net [$block getNets] {
     continue
   }
   set driver [lindex $drivers 0]
+  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  if {[dict exists $over_capacitance $name]} {
+    lappend targets [list $net $driver $loads [get_property [get_pins $name] slew_max]]
+    utl::info FLW 981 "$name: capacitance [dict get $over_capacitance $name], over its limit"
+    continue
+  }
   if {($xmax - $xmin + $ymax - $ymin) / double($dbu) < $min_span} {
     continue
   }
   incr looked
-  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     utl::error FLW 973 "no timing pin for $name"
@@ -90,4 +111,4 @@ foreach target $targets {
   utl::info FLW 976 [format "%s: slew %.3f ns, a %s beside it for %d loads, now %.3f ns" \
     $name $slew $buffer_cell [llength $loads] [get_property [get_pins $name] slew_max]]
 }
-utl::info FLW 977 "$count buffers at drivers for slew"
+utl::info FLW 977 "$count buffers at drivers for slew or capacitance"
