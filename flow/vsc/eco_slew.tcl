@@ -24,8 +24,8 @@ report_check_types -max_capacitance -violators -no_line_splits -digits 6 > $list
 set handle [open $listing]
 set over_capacitance {}
 foreach line [split [read $handle] "\n"] {
-  if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)} $line -> pin limit cap slack]} {
-    dict set over_capacitance $pin $cap
+  if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)} $line -> cap_pin cap_limit cap_value cap_slack]} {
+    dict set over_capacitance $cap_pin $cap_value
   } elseif {[string match *VIOLATED* $line]} {
     utl::error FLW 979 "capacitance report line not understood: $line"
   }
