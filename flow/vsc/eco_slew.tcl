@@ -25,13 +25,15 @@ set handle [open $listing]
 set over_capacitance {}
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)} $line -> cap_pin cap_limit cap_value cap_slack]} {
-    dict set over_capacitance $cap_pin $cap_value
+    # the report gives the timer's names, and the database escapes brackets
+    dict set over_capacitance [string map {"[" "\\[" "]" "\\]"} $cap_pin] $cap_value
   } elseif {[string match *VIOLATED* $line]} {
     utl::error FLW 979 "capacitance report line not understood: $line"
   }
 }
 close $handle
 utl::info FLW 980 "[dict size $over_capacitance] drivers over their capacitance limit"
+set capacitance_found 0
 
 set targets {}
 set looked 0
@@ -64,6 +66,7 @@ foreach net [$block getNets] {
   if {[dict exists $over_capacitance $name]} {
     lappend targets [list $net $driver $loads [get_property [get_pins $name] slew_max]]
     utl::info FLW 981 "$name: capacitance [dict get $over_capacitance $name], over its limit"
+    incr capacitance_found
     continue
   }
   if {($xmax - $xmin + $ymax - $ymin) / double($dbu) < $min_span} {
@@ -82,7 +85,10 @@ foreach net [$block getNets] {
     lappend targets [list $net $driver $loads $slew]
   }
 }
-utl::info FLW 975 "$looked long nets looked at, [llength $targets] over the fraction"
+utl::info FLW 975 "$looked long nets looked at, [llength $targets] over the fraction or the capacitance limit"
+if {$capacitance_found != [dict size $over_capacitance]} {
+  utl::error FLW 982 "found $capacitance_found of the [dict size $over_capacitance] drivers over their capacitance limit: [dict keys $over_capacitance]"
+}
 
 set count 0
 foreach target $targets {
