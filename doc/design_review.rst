@@ -18,7 +18,8 @@ global route.
 
 Row U1 was found after the final build, by the stricter copy of the kit's
 antenna deck that counts a driver's diffusion only where a lower layer joins
-it, run on run 12's top GDS. Its fix is built in run 16. Row U2 was found by run 13, the
+it, run on run 12's top GDS. Its fix is built since run 16, in its present
+form in run 17. Row U2 was found by run 13, the
 second ``make signoff`` of the same flow inputs. Its cause is fixed in the
 flow, and it stays open until two clean builds agree. Row U3 was found after
 run 14 by working a core reset alone through the RTL cycle by cycle. Its fix
@@ -348,17 +349,16 @@ targets are the project's own flow runs and scripts.
        reads 200.3. The kit's deck in sign-off's drc group and the flow's
        antenna check pass all of them.
      - high
-     - Fixed in the lane from run 16. A diode goes on every SRAM input, every
-       gate that an SRAM output drives and every gate that a lane input
-       drives before detailed placement (``flow/vsc_lane/antennas.tcl``),
-       and each level's last ECO ends with an antenna round that puts a
-       diode beside every gate that the strict check still finds
+     - Fixed in the lane. Before detailed placement every SRAM input gets a
+       diode in front of its pin, or, where a tie cell alone drives it,
+       that tie cell in the diode's place (``flow/vsc_lane/antennas.tcl``).
+       Each level's last ECO ends with antenna rounds: a diode beside every
+       gate that the strict check still finds, and for a gate inside an
+       SRAM a buffer in front of its pin that drives the pin alone
        (``make lane-eco-antennas``, ``make top-eco-antennas``). The strict
-       check is the project's own ``make antenna-strict``. The diodes take
-       the lane's utilization to 54.19%, outside its band (README, open
-       items).
-     - ``make antenna-strict`` on run 16's final lane and top: no gate
-       over the limit in either (``runs/run16.rst``); closed
+       check is the project's own ``make antenna-strict``.
+     - ``make antenna-strict`` on run 17's final lane and top: no gate
+       over the limit in either (``runs/run17.rst``); closed
    * - U2
      - The top's flow does not repeat between clean builds at a fixed thread
        count. Runs 12 and 13 agree through global placement and part at the

@@ -9,8 +9,8 @@ ports and registers are specified in the Specification and the Interface
 documents. This note gives what the chip needs to place, connect, time,
 supply and test the block.
 
-The files below come from run 16, a build in a clean clone from commit
-555f191 to c7e5f9a as the commits landed (``runs/run16.rst``), at the outline
+The files below come from run 17, a build in a clean clone from commit
+2a07750 to 6ce6c8b as the commits landed (``runs/run17.rst``), at the outline
 fixed at RTL freeze: the lane's ECO database with its antenna round, and the
 top's third ECO round with its antenna round (flow variant ``eco3``). Both
 sign-offs pass. Where a figure
@@ -189,7 +189,7 @@ most 2,000 flops. The block has 18 chains.
    * - Ports
      - Chains
      - Clock
-     - Length in run 16
+     - Length in run 17
    * - ``scan_in[3q + 2:3q]``, ``scan_out[3q + 2:3q]``
      - three in lane q (``u_lane0`` to ``u_lane3``)
      - ``core_clk``
@@ -378,7 +378,7 @@ The block's static drop budget is 2.0% per rail at 1.25 times its
 peak-workload power, summed over the lane and the top and measured from the
 taps. The chip's own drop up to the taps is outside this budget. The block's
 current density is held to 70% of the technology LEF's DC limit at the same
-load, inside the block only. In run 16 the peak window drew 240.2 mW at the
+load, inside the block only. In run 17 the peak window drew 240.3 mW at the
 top, about 200 mA per rail at 1.20 V and 250 mA at 1.25 times peak, an
 estimate on typical-corner power in which the SRAMs' share comes from their
 Liberty models.
@@ -460,9 +460,7 @@ The constraints read ``at_mean_arrival`` from the sign-off command's
 ``/opt/signoff/sdc.tcl``, which sets each port's delay against the mean
 arrival of its clock at the port registers. A chip flow without that
 installation must replace those two lines with the clock and the block's
-insertion delay. The databases behind these views passed sign-off in run 16
-(SIGNOFF PASS at both levels, in runs that renewed the record); at the
-release bars the lane's mutant score fails. The project's own checks find
-the reset paths from ``core_rst_n`` into the lanes 0.109 ns over their 10 ns
-bound in shift when timed flat, the lane's utilization at 54.19%, and five
-channel gcells over their tracks by the route guides (``runs/run16.rst``).
+insertion delay. The databases behind these views passed sign-off in run 17
+(SIGNOFF PASS at both levels, in runs that renewed the record), and every
+one of the project's own checks passes on them (``runs/run17.rst``); at the
+release bars the lane's mutant score fails.

@@ -432,10 +432,10 @@ In a lane, a cell row is fed from a via stack every 50.4 um along each rail,
 so no cell is more than 25.2 um of followpin from its stack. The four cut
 levels of a stack are the largest resistance in that path.
 
-The grid was analysed on run 16's final databases at the frozen outline (the
+The grid was analysed on run 17's final databases at the frozen outline (the
 lane's ECO with its antenna round and the top's third ECO round with its
-antenna round, ``runs/run16.rst``), by sign-off's ir group and
-``make ir-sum`` and ``make em-check``. The peak window drew 240.2 mW at the
+antenna round, ``runs/run17.rst``), by sign-off's ir group and
+``make ir-sum`` and ``make em-check``. The peak window drew 240.3 mW at the
 top. The figures rest on
 typical-corner power and, at the top, on the lanes' abstract views, so they
 are estimates. The SRAMs' internal grid is not in the analysis, and their
@@ -445,23 +445,23 @@ power comes from their Liberty models.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run 16, frozen outline
+   * - Run 17, frozen outline
      - ``VDD``
      - ``VSS``
      - Limit
    * - lane drop at peak
-     - 0.605 mV
-     - 0.539 mV
+     - 0.684 mV
+     - 0.461 mV
      - 9.6 mV
    * - top drop at peak
-     - 7.890 mV
-     - 7.280 mV
+     - 7.660 mV
+     - 8.220 mV
      - 9.6 mV
    * - sum at 1.25 times peak
-     - 10.619 mV (0.885%)
-     - 9.774 mV (0.814%)
+     - 10.430 mV (0.869%)
+     - 10.851 mV (0.904%)
      - 24 mV (2.0%)
    * - worst strap or via at 1.25 times peak
-     - 32.3% (Metal1 rail in the spine)
-     - 31.3% (TopVia2 at a north tap)
+     - 32.1% (Metal1 rail in the spine)
+     - 40.8% (Metal1 rail in the spine)
      - 70%

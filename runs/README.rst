@@ -73,6 +73,10 @@ lane, run 16 ECO          stopped       not read     not read     not read   n/a
 lane, run 16 sign-off     sign-off      +0.500       0.0          +0.145     n/a       drc pass   54.19% of core        ``run16.rst``
 top, run 16 base route    GDS           +1.11        0.0          not read   0         0 router   not read              ``run16.rst``
 top, run 16 sign-off      sign-off      +0.251       0.0          +0.023     n/a       drc pass   50.76% of spine       ``run16.rst``
+lane, run 17 base route   GDS           +0.33        0.0          not read   0         0 router   53.39% of core        ``run17.rst``
+lane, run 17 sign-off     sign-off      +0.487       0.0          +0.149     n/a       drc pass   53.58% of core        ``run17.rst``
+top, run 17 base route    GDS           +0.57        0.0          not read   0         0 router   not read              ``run17.rst``
+top, run 17 sign-off      sign-off      +0.308       0.0          +0.009     n/a       drc pass   50.65% of spine       ``run17.rst``
 ========================= ============= ============ ============ ========== ========= ========== ===================== ===========================
 
 The row "lane, WEIGHT_BITS 6" is the lane flow of a CI run on a clean checkout at commit
@@ -104,9 +108,9 @@ its sign-off on one port's capacitance and on the record.
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that later runs are compared with. Its lane rows come from the lane's
 sign-off and its top rows from the top's sign-off, both with ``--record``,
-on run 16's final databases (``run16.rst``).
+on run 17's final databases (``run17.rst``).
 
-Pictures: ``vsc_route.png`` (the routed top of run 16 after its third ECO round and its antenna round, lanes drawn from their abstract), ``vsc_congestion_run15.png`` (global-route demand over capacity by layer of run 15's top, from ``make channel-congestion``), ``vsc_congestion.png`` (global-route demand over capacity by layer of try F at the frozen outline, ``top_outline.rst``, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane of run 16 after its ECO and antenna round), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
+Pictures: ``vsc_route.png`` (the routed top of run 17 after its third ECO round and its antenna round, lanes drawn from their abstract), ``vsc_congestion_run15.png`` (global-route demand over capacity by layer of run 15's top, from ``make channel-congestion``), ``vsc_congestion.png`` (global-route demand over capacity by layer of try F at the frozen outline, ``top_outline.rst``, from ``scripts/channel_congestion.py``), ``vsc_lane_route.png`` (the routed lane of run 17 after its ECO and antenna round), ``vsc_lane_place.png`` (lane after placement, SRAM strips north
 and south, pins on the east edge) and ``vsc_place.png`` (top after placement,
 the spine and the top's TopMetal2 straps; the lanes are drawn from their
 abstract, which has no cells). Both were drawn by ``scripts/layout_picture.py``

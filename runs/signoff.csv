@@ -51,19 +51,19 @@ vsc,bench_short16_band17_mvoxel_per_s,397.7
 vsc,bench_short16_band18_mvoxel_per_s,398.8
 vsc,bench_short16_band19_mvoxel_per_s,5120
 vsc,bench_short16_mvoxel_per_s,400
-vsc,cell_area_um2,717252
+vsc,cell_area_um2,715699
 vsc,core_area_um2,1.17094e+07
 vsc,die_area_um2,1.17163e+07
-vsc,excepted_endpoints,5074
-vsc,exceptions,21
-vsc,hold_slack_ns,0.023272
-vsc,max_delays_ns,10
+vsc,excepted_endpoints,5094
+vsc,exceptions,25
+vsc,hold_slack_ns,0.009021
+vsc,max_delays_ns,13.5
 vsc,period_ns,10
-vsc,power_mw,240.213
-vsc,setup_slack_ns,0.25056
+vsc,power_mw,240.344
+vsc,setup_slack_ns,0.30787
 vsc,synth_cells,16906
-vsc,timed_endpoints,50321
-vsc,wire_length_um,4.58753e+06
+vsc,timed_endpoints,50323
+vsc,wire_length_um,4.59115e+06
 vsc_lane,bench_band12_mvoxel_per_s,399.5
 vsc_lane,bench_band13_mvoxel_per_s,402.8
 vsc_lane,bench_band14_mvoxel_per_s,398.5
@@ -116,16 +116,16 @@ vsc_lane,bench_short16_band17_mvoxel_per_s,397.7
 vsc_lane,bench_short16_band18_mvoxel_per_s,398.8
 vsc_lane,bench_short16_band19_mvoxel_per_s,5120
 vsc_lane,bench_short16_mvoxel_per_s,400
-vsc_lane,cell_area_um2,754025
+vsc_lane,cell_area_um2,745600
 vsc_lane,core_area_um2,2.44819e+06
 vsc_lane,die_area_um2,2.47573e+06
-vsc_lane,excepted_endpoints,22692
+vsc_lane,excepted_endpoints,22674
 vsc_lane,exceptions,13
-vsc_lane,hold_slack_ns,0.144772
+vsc_lane,hold_slack_ns,0.148636
 vsc_lane,max_delays_ns,10
 vsc_lane,period_ns,10
-vsc_lane,power_mw,49.2085
-vsc_lane,setup_slack_ns,0.499514
+vsc_lane,power_mw,49.1711
+vsc_lane,setup_slack_ns,0.487039
 vsc_lane,synth_cells,36960
-vsc_lane,timed_endpoints,42645
-vsc_lane,wire_length_um,2.30404e+06
+vsc_lane,timed_endpoints,42636
+vsc_lane,wire_length_um,2.29079e+06

@@ -11,47 +11,41 @@ holding a sliding window of four elevation slices in four two-port
 
 ![Top after routing and its ECO](runs/vsc_route.png)
 
-The routed top of run 16 after its three ECO rounds and its antenna round,
+The routed top of run 17 after its three ECO rounds and its antenna round,
 at the outline fixed at RTL freeze (3,253.92 x 3,600.66 um): the spine
 between the lane columns, the channels between the lanes at mid-height and
 the TopMetal2 straps over the lanes, which are drawn from their abstract.
-`runs/vsc_lane_route.png` shows the routed lane of run 16 after its ECO.
+`runs/vsc_lane_route.png` shows the routed lane of run 17 after its ECO.
 
-**Status. Run 16 (`runs/run16.rst`) rebuilt both levels with antenna
-diodes at the lane's SRAM inputs; both levels give SIGNOFF PASS
-(each with `--record`, 30 groups); the design is not released.** Run 16 is a build
-in a clean clone on a new machine, started as `make signoff CORES=10` at
-555f191 and completed by hand in the Makefile's order as commits 35f52a7,
-df6276e and c7e5f9a landed (the lane ECO's legalization guard, and the
-antenna rounds of both levels). Both sign-off runs were made with
-`--record`, since the lane's layout changed, and renewed `runs/signoff.csv`.
-In run 16:
+**Status. Run 17 (`runs/run17.rst`) rebuilt both levels with the reset
+bound shared between them and the lane's antenna protection at its SRAM
+inputs only; both levels give SIGNOFF PASS (each with `--record`, 30
+groups), and every own check passes on its databases; the design is not
+released.** Run 17 is a build in a clean clone, started as `make signoff
+CORES=10 SIGNOFF_FLAGS=--record` at 2a07750 and completed by hand in the
+Makefile's order as the fixes that its first checks called for landed
+(e45ca89 to 6ce6c8b); no single uninterrupted `make signoff` of 6ce6c8b
+has been run. In run 17:
 
-- the stricter antenna check (`make antenna-strict`, the kit's antenna deck
-  with a diffusion counted only from the layer whose metal joins it to the
-  gate) finds no gate over the limit in the lane's final GDS, where run 12's
-  had four SRAM inputs at up to 259.9 (review finding U1), nor in the
-  top's, which holds the lanes' layout. The antenna rounds mended one gate
-  at each level (200.5 in the lane, 200.4 at the top) that the base
-  diodes had left;
-- the lane gives SIGNOFF PASS (30 groups; the run without `--record` failed
-  only its record, on 22,692 excepted endpoints against 22,656), with setup
-  +0.500 ns and hold +0.145 ns;
-- the top gives SIGNOFF PASS (30 groups), with setup +0.251 ns and hold
-  +0.023 ns;
-- the own checks pass (four-state reset, crossing check, scan shift,
-  strict antennas, IR, current density, top utilization 50.76%), except
-  three. `make flat-timing` fails in shift at the slow corner by 0.109 ns
-  (TNS 1.865 ns), on paths from `core_rst_n` through the reset
-  controller's test bypass into the lanes' reset trees: each level bounds
-  its own reset tree by the same 10 ns, and the path through both takes
-  10.1 ns with the recovery time (`runs/run16.rst`, Own checks); run 15
-  passed. `make utilization` fails
-  on the lane: the 1,874 diodes take 10,200 um2 and the lane's utilization
-  to 54.19%, outside the band of 52% to 54% at the frozen outline (run 15:
-  53.46%). `make channel-congestion` fails as in run 15: by the base
-  route's guides three gcells of the west channel are over their adjusted
-  tracks on Metal3 (worst 1.038) and two on Metal4 (worst 1.053).
+- `make flat-timing` passes every mode and corner: setup +0.308 ns (func
+  and mbist, slow), +1.537 ns in shift at the slow corner, hold +0.009 ns
+  (shift, fast). The 10 ns bound from the reset ports is shared in every
+  mode's constraints: the top brings `core_rst_n` to the lanes' pins
+  within 3.5 ns (+0.711 ns in shift, +1.517 ns from the releasing
+  synchronizer) and each lane's tree takes the other 6.5 ns with recovery
+  (+0.939 ns);
+- `make utilization` gives the lane 53.58% and the top 50.65%. Before
+  routing, each SRAM input gets a diode, or, where a tie cell alone drives
+  it, that tie cell in the diode's place, and no other gate gets one; the
+  lane's cell area is 745,600 um2;
+- the strict antenna check (`make antenna-strict`) finds no gate over the
+  limit in either level's final GDS. The antenna rounds mended one gate at
+  each level: a gate inside an SRAM (200.8, by a buffer that drives its
+  pin alone) and a hold cell at the top (200.3, by a diode);
+- `make channel-congestion` passes (worst west-channel gcell 0.977 on
+  Metal4 and 0.969 on Metal3);
+- the lane gives SIGNOFF PASS with setup +0.487 ns and hold +0.149 ns, the
+  top with setup +0.308 ns and hold +0.009 ns.
 
 The top's flow did not repeat between runs 12 and 13 (review finding U2).
 After global placement the tie step (`flow/common/ties.tcl`) deleted the
@@ -74,69 +68,52 @@ extra bench catches, are in `runs/lane_mutants.rst` with the reason for each.
 The RTL is frozen at commit a840199, and three changes followed it, the
 last in d76a79e (see the specification, RTL freeze). Every figure below
 names the run behind it (run 13 is at commit de3070b, run 14 at edf6f80,
-run 15 on the RTL of d76a79e and run 16 on the same RTL, with the flow of
-c7e5f9a), and the records are in `runs/`.
+run 15 on the RTL of d76a79e, and runs 16 and 17 on the same RTL, run 17
+with the flow and constraints of 6ce6c8b), and the records are in
+`runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 16's sign-off |
-| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 16's sign-off |
-| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 16's sign-off |
-| Setup, slow corner with 5% OCV | closed in every mode | lane +0.500 ns; top +0.251 ns in func and mbist | sign-off, run 16 |
-| Hold, every corner | closed | lane +0.145 ns (fast); top +0.023 ns (fast, shift) | sign-off, run 16 |
-| Flat timing across the hierarchy | setup and hold in every mode and corner | **not met**: shift at the slow corner, setup -0.109 ns (TNS -1.865 ns) on the reset paths from `core_rst_n` into the lanes' reset trees; func and mbist +0.282 ns; hold +0.017 ns (fast); the lanes inside the top read their own sign-off hold within 1 ps (run 15: setup +0.373 ns) | `make flat-timing`, run 16 |
-| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 16 |
-| Antennas in the GDS, with the macros' metal and a diffusion counted from the layer that joins it | ratio at most 200 | no gate over the limit in either level's final GDS (run 12's lane: 259.9 at an SRAM input) | `make antenna-strict`, run 16 |
-| Slew and capacitance | within the Liberty limits | lane within; top within, worst slew 2.224 ns against 2.507 ns and worst capacitance 276.1 fF against 300 fF at the slow corner | sign-off, run 16 |
+| Throughput, sustained | at least 400 Mvoxel/s | 400.0 Mvoxel/s at the ports, error bound stated in `tests/cases/README.rst` | bench `+test=workload` in run 17's sign-off |
+| No bubble, 16-voxel segments | rows follow without a lost cycle | 400.0 Mvoxel/s over the steady bands, no lost cycle | bench `+test=short16` in run 17's sign-off |
+| Accepted input rate | 300 MB/s (3 samples a core cycle) | 300.2 MB/s | bench `+test=workload` in run 17's sign-off |
+| Setup, slow corner with 5% OCV | closed in every mode | lane +0.487 ns; top +0.308 ns in func and mbist | sign-off, run 17 |
+| Hold, every corner | closed | lane +0.149 ns (fast); top +0.009 ns (fast, every mode) | sign-off, run 17 |
+| Flat timing across the hierarchy | setup and hold in every mode and corner | setup +0.308 ns (func and mbist, slow), +1.537 ns in shift at the slow corner on the reset paths from `core_rst_n` into the lanes; hold +0.009 ns (shift, fast); the lanes inside the top read their own sign-off hold within 1 ps | `make flat-timing`, run 17 |
+| Routing | no violation | 0 router violations and drc pass at both levels | sign-off, run 17 |
+| Antennas in the GDS, with the macros' metal and a diffusion counted from the layer that joins it | ratio at most 200 | no gate over the limit in either level's final GDS (run 12's lane: 259.9 at an SRAM input) | `make antenna-strict`, run 17 |
+| Slew and capacitance | within the Liberty limits | lane within; top within, worst slew 2.253 ns against 2.507 ns and worst capacitance 585.8 fF against 600 fF at the slow corner | sign-off, run 17 |
 | Die area | the outline fixed at RTL freeze | lane 2,475,725 um2, top 11,716,260 um2, both at their goals | sign-off, run 13 |
-| Utilization, lane | 53%, within one point | **not met**: 54.19% of the core less the SRAMs, of which the antenna diodes take 0.73 points (run 15: 53.46%) | `make utilization`, run 16 |
-| Utilization, top logic region | 50%, within one point | 50.76% of the 472.80 um spine less the bus band | `make utilization`, run 16 |
-| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; **not met**: by the route guides three gcells of the west channel are over their adjusted tracks on Metal3 (worst 1.038) and two on Metal4 (worst 1.053) (run 13: none over, worst 0.991) | `make utilization`, `make channel-congestion`, run 16 |
-| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own (852 to 1,261 flops), all shift without mismatch | `make scan-shift-final`, run 16 |
-| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.885% and VSS 0.814%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.2 mW at the typical corner); the top's own drops are 7.890 mV and 7.280 mV | `make ir-sum`, run 16 |
-| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 32.3% (Metal1 `VDD` rail in the spine), worst via 31.3% (TopVia2 of `VSS` at a north tap), on the combined top and lane network | `make em-check`, run 16 |
-| Clock slew | at most 150 ps | lane 90.1 ps; top 69.0 ps | sign-off, run 16 |
-| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 16 |
-| Top cells | about 14,000 planned, corrected to about 16,000 | 15,982 logic cells, 6,745 registers | sign-off, run 16 |
-| Coverage | 90% of lines and branches | lane 97.9% and 94.3%; top 98.5% and 95.4% | sign-off, run 16 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench (the lane's release run on run 12's build); top 27 of 30 (90%), control 20 of 20 | sign-off, run 16 |
+| Utilization, lane | 53%, within one point | 53.58% of the core less the SRAMs | `make utilization`, run 17 |
+| Utilization, top logic region | 50%, within one point | 50.65% of the 472.80 um spine less the bus band | `make utilization`, run 17 |
+| Channels between lanes | at most 40 um, no gcell over its tracks | 39.9 um; by the route guides no gcell of either channel over its adjusted tracks (worst 0.977, west channel, Metal4) | `make utilization`, `make channel-congestion`, run 17 |
+| Scan chains | at most 2,000 flops | lane 3 chains of 1,624 to 1,625 flops; top 18 chains, the lanes' 12 and 6 of its own (852 to 1,261 flops), all shift without mismatch | `make scan-shift-final`, run 17 |
+| Static IR drop | at most 2% per rail at 1.25 times peak | VDD 0.869% and VSS 0.904%, the sum of both levels' worst drops at 1.25 times the peak window's power (top 240.3 mW at the typical corner); the top's own drops are 7.660 mV and 8.220 mV | `make ir-sum`, run 17 |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst strap 40.8% (Metal1 `VSS` rail in the spine), worst via 31.4% (TopVia2 of `VSS`), on the combined top and lane network | `make em-check`, run 17 |
+| Clock slew | at most 150 ps | lane 91.4 ps; top 74.6 ps | sign-off, run 17 |
+| Lane cells | about 16,000 planned, corrected to about 34,000 | 34,689 logic cells, 4,927 registers | sign-off, run 17 |
+| Top cells | about 14,000 planned, corrected to about 16,000 | 15,982 logic cells, 6,745 registers | sign-off, run 17 |
+| Coverage | 90% of lines and branches | lane 97.9% and 94.3%; top 98.5% and 95.4% | sign-off, run 17 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 (86.7%) with its extra bench, 24 of 30 (80%) by its own bench alone, which binds at a release; control 18 of 20 (90%), 17 of 20 by its own bench (the lane's release run on run 12's build); top 27 of 30 (90%), control 20 of 20 | sign-off, run 17 |
 
 Open items, each with its best figure:
 
-- Flat timing across the hierarchy: `make flat-timing` fails on run 16 in
-  shift at the slow corner, setup -0.109 ns (TNS -1.865 ns), on the reset
-  paths from `core_rst_n` through the top's test bypass into the lanes'
-  reset trees (4.88 ns in the top, 4.91 ns in the lane, 0.318 ns of
-  recovery, against the 10 ns bound). Each level's SDC bounds its own tree
-  by the whole 10 ns, so both sign-offs pass. The bound needs splitting
-  between the levels, or the top's part (an input buffer `sg13g2_buf_1`
-  driving 176 fF at 1.11 ns of slew) a stronger driver, and either needs a
-  new build. With that buffer swapped for a `sg13g2_buf_4` in the flat
-  session alone, on the same parasitics, the worst path reads +0.862 ns;
-  this is an estimate, not a build. Run 15 passed (worst +0.373 ns).
-- The lane's utilization: 54.19% in run 16, against 53% within one point,
-  at the outline fixed at RTL freeze. The antenna diodes take 0.73 points.
-  Of the 1,874, the 1,248 at the SRAM inputs and the one of the antenna
-  round cover the faults of review finding U1; the 369 beside the gates of
-  lane inputs and the 256 beside the gates of SRAM outputs were added as a
-  precaution and take 3,402 um2 (0.24 points). A lane without them is
-  estimated from these areas at 53.94%; it has not been built.
-- The channel requirement (no gcell over its tracks): `make
-  channel-congestion` fails on run 16's base route, by three gcells of the
-  west channel on Metal3 (worst 1.038, at the spine end) and two on Metal4
-  (worst 1.053, at the die edge), counted from the route guides (run 15:
-  1.038 and 1.128). It passed on run 13's route (worst 0.991). The cause
-  was not analysed, and mending it needs a new route of the top.
 - Review finding U2, the top's flow not repeating between clean builds: the
   cause is fixed in 848ec86, and two clean builds of one commit have not
   been compared since. The count of excepted endpoints has been 5,066,
-  5,080, 5,068 and 5,072 in runs 12 to 15 (run 15 on new RTL), and
-  5,074 in run 16 on the lane with diodes.
+  5,080, 5,068 and 5,072 in runs 12 to 15 (run 15 on new RTL), 5,074 in
+  run 16 on the lane with diodes, and 5,094 in run 17 with the reset
+  share's exceptions.
 - The lane's mutant score at the release bars, as above. No survivor of the
   lane's own bench can be shown from the top's ports
   (`runs/lane_mutants_top_ports.rst`).
+- The top's hold margin is 9 ps at the fast corner, at the chain head
+  `u_merger/u_output_fifo/vox_data[59]$_DFF_PN0_/SCD` from `scan_in[13]`,
+  which the ECO's hold script left because its setup (0.458 ns by the
+  estimate) is under the script's 0.6 ns floor for a buffer; the next
+  endpoint has 24 ps.
 - Review finding T5 (tie cells of lane pins placed far from their pins), as
   `doc/design_review.rst` gives it.
 - Review finding U4: a misplaced beat that the converter takes in the
@@ -151,7 +128,7 @@ scheme synchroniser, reset and other failed with "matches no crossing that
 an earlier entry has not taken" on run 15's placed top and again on its
 first-ECO top, also when placed ahead of every other entry, and an entry
 of scheme synchroniser placed first failed the same way on run 16's placed
-top. It stays, since the check does not judge the crossing at all. The crossing is listed as a
+top and again on its final top (eco3), each with signoff 1.6d. It stays, since the check does not judge the crossing at all. The crossing is listed as a
 comment in `signoff/vsc.toml`, and
 `make crossing-check` stands in for it. The other open items are not
 pending rows, since the list holds only items missed after three attempts.
@@ -172,14 +149,14 @@ NumPy.
 |---|---|
 | `make ci` | what CI runs: sign-off groups lock, design, bench, coverage and mutants at the top and lock, design, bench at the lane, the lane flow through placement, early sign-off of both levels, the floorplan and scan check, the four-state simulation, the crossing check and the antenna check's cases |
 | `make lane-place`, `make lane` | lane flow to placement, or to the end |
-| `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`), ending with its antenna round (`make lane-eco-antennas`): the strict antenna check of the ECO's GDS, and a diode beside each gate that it finds over the limit, routed in a round of the ECO on its own database |
+| `make lane-parasitics`, `make lane-eco` | sign-off's extraction of the routed lane, then the timing and electrical ECO on it (flow variant `eco`), ending with its antenna rounds (`make lane-eco-antennas`): the strict antenna check of the ECO's GDS, and a diode beside each gate that it finds over the limit (for a gate inside an SRAM, a buffer that drives its pin alone), routed in a round of the ECO on its own database; a second round follows a first that changed anything |
 | `make top-parasitics`, `make top-eco` | the same on the routed top: the repair also times the top's chain inputs for setup, puts a delay cell on each hold endpoint that it leaves, takes out the flow's repair diodes, and routes the changed nets incrementally with the antenna repair (flow variant `eco`) |
 | `make top-eco-parasitics`, `make top-eco2` | the top's second ECO round on sign-off's extraction of the first: the repair again, and shorter delay cells on chain-input paths with under 0.15 ns of setup where hold allows (flow variant `eco2`) |
-| `make top-eco2-parasitics`, `make top-eco3` | the top's third ECO round on sign-off's extraction of the second: a `sg13g2_buf_8` beside the driver of each net over 150 um whose slew is over 90% of the limit, then the timing repair again (flow variant `eco3`, which is signed off) |
-| `make top-eco-antennas` | the same antenna round on the top's third ECO round, written back into `eco3`; a gate inside a lane is reported and left |
+| `make top-eco2-parasitics`, `make top-eco3` | the top's third ECO round on sign-off's extraction of the second: a `sg13g2_buf_8` beside the driver of each net over 150 um whose slew is over 90% of the limit, and of each net whose driver is over its capacitance limit, then the timing repair again (flow variant `eco3`, which is signed off) |
+| `make top-eco-antennas` | the same antenna rounds on the top's third ECO round, written back into `eco3`; a gate inside a lane is reported and left |
 | `make lane-views-base`, `make lane-views`, `make top-views` | Liberty of a level, one corner a session, and its LEF; the top is built on the lane's base views and signed off on the ECO's |
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF of each corner and SDC of both levels, the tap and strap table, and the IR and current-density reports, in `build/handoff` (after both sign-off runs) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, both sign-off runs, the hand-off and every own check; fails unless both verdicts are SIGNOFF PASS and every check passes |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, both sign-off runs, the hand-off and every own check; fails unless both verdicts are SIGNOFF PASS and every check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change of layout |
 | `make flat-timing`, `make utilization`, `make ir-sum`, `make em-check`, `make channel-congestion` | own checks on the levels' ECO databases and sign-off results (`TOP_VARIANT=base` points them at the top's routed database); the channel check reads the top's global route |
 | `make antenna-strict` (`antenna-strict-lane`, `antenna-strict-top`) | own check of antenna ratios on each level's final GDS, with the macros' metal and gates, by the kit's antenna deck changed so that a diffusion counts only from the layer whose metal joins it to the gate (`scripts/antenna_strict.sh`); `make antenna-cases` shows it pass one drawn gate and fail two |
 | `make top-place`, `make top-grt`, `make top` | top flow to placement, through global route and its repair, or to the end |
