@@ -205,7 +205,7 @@ Check                            Result  Figures
 ================================ ======= =========================================================
 ``make four-state``              pass    FOUR-STATE PASS
 ``make crossing-check``          pass    264,881 changes checked in ``+test=resets``, 84,289 in ``+test=bist``
-``make antenna-strict``          pass    no gate over the limit in either level's final GDS (lane: KLayout 845 s)
+``make antenna-strict``          pass    no gate over the limit in either level's final GDS (KLayout 845 s lane, 1,603 s top)
 ``make scan-shift-final``        pass    lane: 3 chains of 1,624 to 1,625 flops; top: 18 chains, the lanes' 12 and 6 of the top's own (852 to 1,261 flops); no mismatch
 ``make flat-timing``             pass    setup +0.308 ns (func and mbist, slow), +1.537 ns (shift, slow); hold +0.009 ns (shift, fast)
 ``make utilization``             pass    lane 53.58% (band 52% to 54%); top 50.65%, channels 39.9 um
