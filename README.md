@@ -131,7 +131,7 @@ of scheme synchroniser placed first failed the same way on run 16's placed
 top and again on its final top (eco3), each with signoff 1.6d. It stays, since the check does not judge the crossing at all. The crossing is listed as a
 comment in `signoff/vsc.toml`, and
 `make crossing-check` stands in for it. The other open items are not
-pending rows, since the list holds only items missed after three attempts.
+pending rows: none of them is a miss of the sign-off or of an own check.
 The top's surviving mutants fall within its 85% and were not studied
 further.
 
